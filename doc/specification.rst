@@ -121,7 +121,8 @@ cycles plus a fixed overhead.
 Where the source stopped after a SigProp or a MagRef pass, the encoder adds an HT SigProp pass and, for MagRef, an HT
 MagRef pass for the last, partial bit-plane, with the cleanup pass at the plane above it. The refinement bits are formed
 in the same scan as the cleanup pass, so the lane is released after one read of its buffer. The encoder's free choices
-are fixed in section 11, so that the reference model and the RTL agree byte for byte.
+are fixed in the HT encoding rules (``doc/ht_encoding.rst``), so that the reference model and the RTL agree byte for
+byte.
 
 MagSgn bytes go forward to the assembler as they are formed, so the HT size of a block never has to fit a slot. HT
 size has no bound in terms of the source's MQ size. A block of equal large indices codes to a few bytes in MQ and to
@@ -314,7 +315,9 @@ refinement region holds SigProp forward and MagRef backward in the same way. The
 from its first byte in codeword order.
 
 The region sizes follow from the joint worst case of the streams for a 32x32 block with 12 coded planes, stuffing
-included, which is derived by the reference model in ``model/`` and stated in section 11.
+included. MEL and VLC together take at most 568 bytes and SigProp and MagRef together at most 275 bytes, as the HT
+encoding rules derive. The cleanup region is therefore 80 entries (640 bytes) and the refinement region 48 entries
+(384 bytes). The largest joint size that a search of the reference model found in one block is 637 bytes.
 
 Floorplan
 =========
