@@ -94,7 +94,9 @@ then ⌈T/8⌉ beats byte *k*  coded byte *k*, in byte *k* mod 8 of the (*k*/8)-
 
 The style bits are those of the code-block style field of the COD marker segment. *L(i)* is the number of coded bytes
 that pass *i* adds to the codeword, and *T* is the sum of all *L(i)*. With TERMALL each pass is one codeword segment
-of *L(i)* bytes. Without it the passes form a single segment, and only *T* matters. The unused bytes of the last data
+of *L(i)* bytes. Without it the passes form a single segment, and only *T* matters. Each segment is decoded as
+ITU-T T.800 Annex C specifies, with 0xFF bytes read past its end, so a truncated segment gives what any Part 1
+decoder gives for it. The unused bytes of the last data
 beat are 0. The packet ends on its last data beat, on its last length beat when *T* is 0, or on beat 1 when *n* is 0.
 
 The coded bit-planes number *K* = ``Mb`` − *P*. Pass 0 is the cleanup pass of plane *K* − 1. Pass *j* > 0 codes plane

@@ -80,7 +80,8 @@ table. The context states (a 6-bit index and the MPS) are held in registers, lai
 stage of *An FPGA-Based Fast Two-Symbol Processing Architecture for JPEG 2000 Arithmetic Coding*, section 3.1. The
 state table is extended there by a renormalized Qe and a leading-zero count for each state. Renormalization is done in
 one step from a leading-zero count of the new interval, so that up to 15 shifts and two byte inputs happen in a single
-decision. A byte prefetch of at least three bytes keeps the decision loop from waiting on the byte buffer.
+decision. A byte prefetch of at least three bytes keeps the decision loop from waiting on the byte buffer. Past the end of a
+codeword segment the decoder is fed 0xFF bytes, as Annex C specifies.
 
 The decision loop is two register stages, and one symbol is decoded every two cycles. Stage 1 reads the context state,
 with a bypass from the previous decision, and looks up Qe, the renormalized Qe and the shift count. Stage 2 forms the
@@ -142,7 +143,7 @@ Memories and arbiters
 
 Every SRAM is a kit fakeram behind a wrapper. The 256x64 macro is 16.72 um wide and 42.0 um tall, and the 128x64 macro
 is 16.72 um by 21.6 um. All signal pins are on the left edge, on M4. The kit ships no simulation model of the 128x64
-macro, so the project has its own (``rtl/fakeram7_128x64.sv``), which is a model and not part of the RTL. The nine
+macro, so the project has its own (``tb/models/fakeram7_128x64.sv``), which is a model and not part of the RTL. The nine
 instances are listed below.
 
 =============================== ==================== ====================================================

@@ -39,7 +39,7 @@ $(BUILD)/tb_htx_ctrl/Vtb_htx_ctrl: tb_htx_ctrl.sv $(RTL)/htx_ctrl.sv
 # The 128x64 macro model stands in for the kit's empty stub.
 $(BUILD)/tb_pass_table/Vtb_pass_table: tb_pass_table.sv $(RTL)/pass_table.sv
 	$(VERILATOR) --top-module tb_pass_table -Mdir $(BUILD)/tb_pass_table -o Vtb_pass_table tb_pass_table.sv \
-	    $(RTL)/pass_table.sv $(RTL)/sram_128x64.sv $(RTL)/fakeram7_128x64.sv
+	    $(RTL)/pass_table.sv $(RTL)/sram_128x64.sv tb/models/fakeram7_128x64.sv
 
 clean:
 	rm -rf $(BUILD)/tb_ingest $(BUILD)/tb_assembler $(BUILD)/tb_htx_ctrl $(BUILD)/tb_pass_table

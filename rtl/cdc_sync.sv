@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// cdc_sync.sv - two-flop synchronizer without reset
+// ----------------------------------------------------------------------------
+
+module cdc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // Stage 1 feeds stage 2 and nothing else
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+  end
+
+  assign data_out = stage2;
+
+endmodule
