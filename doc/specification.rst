@@ -209,12 +209,16 @@ Reset                 Domain      Source and scope
                                   trackers of ``axis_rx`` and ``axis_tx``; gates ``s_axis_tready`` and
                                   ``m_axis_tvalid`` at once.
 ``core_rst``          core        ``core_rst_n`` and ``fabric_rst_n`` through a reset synchronizer.
-``fabric_dp_rst``     fabric      ``fabric_port_rst`` or the synchronized ``core_rst``. Closes both ports, clears
-                                  the beats held in ``axis_rx``, resets the fabric sides of both FIFOs.
+``core_request``      core        set by ``core_rst`` and held until ``core_fifo_rst`` answers, so that a core
+                                  reset shorter than a fabric cycle is still seen by the fabric domain.
+``fabric_dp_rst``     fabric      ``fabric_port_rst``, or the synchronized ``core_rst`` or ``core_request``.
+                                  Closes both ports, clears the beats held in ``axis_rx``, resets the fabric
+                                  sides of both FIFOs.
 ``core_fifo_rst``     core        ``fabric_dp_rst`` synchronized into the core domain. Resets the core sides of both
                                   FIFOs, only after the fabric side is closed.
-``core_dp_rst``       core        ``core_rst`` or ``core_fifo_rst``. Every other core flop.
-``ports_open``        fabric      not ``fabric_dp_rst`` and the synchronized inverse of ``core_dp_rst``.
+``core_dp_rst``       core        ``core_rst``, ``core_request`` or ``core_fifo_rst``. Every other core flop.
+``ports_open``        fabric      not ``fabric_dp_rst`` and the synchronized inverse of ``core_dp_rst``. The read
+                                  side of the output FIFO is also held in reset until the ports open.
 ===================== =========== ===========================================================================
 
 A core-only reset reaches the ports after at most five ``fabric_clk`` edges. Beats accepted in that window belong to
