@@ -262,11 +262,13 @@ Throughput
 Each lane decodes one MQ symbol every two cycles, so four lanes give two symbols per cycle at peak. The required
 figure is at least 450 symbols per lane per 1,000 core cycles, which is 90% of the decision loop's peak.
 
-The workload run of the testbench reports ``FIGURE mq_symbols_per_kcycle`` and ``FIGURE lanes``. Blocks are numbered
-in input order. The steady-state window opens at the ``core_clk`` edge at which the first beat of block 8 is
-accepted, when every lane and slot has been filled once, and closes when the last record among blocks 8 to *N* − 9
-has been received. The figure is 1,000 times the MQ symbols of blocks 8 to *N* − 9 over the core cycles of the window.
-The blocks before and after them keep the lanes loaded at both ends of the window.
+The workload run of the testbench reports ``FIGURE mq_symbols_per_kcycle`` and ``FIGURE lanes``. Records are
+numbered in the order in which they are received. The steady-state window opens when record 8 has been received and
+closes when record *N* − 8 has been received, where *N* is the number of blocks of the workload. The figure is 1,000
+times the MQ symbols of the records received inside the window over the core cycles of the window. Every lane holds a
+block at both ends of the window, so the work in flight at the start and at the end balances, and the fill and drain
+of the lanes stay outside it. Both ends are counted in ``core_clk`` cycles at the ``fabric_clk`` edge of the
+record's last beat.
 
 Loss budget
 -----------

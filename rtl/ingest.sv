@@ -310,9 +310,7 @@ module ingest #(
   always_comb begin
     if (block_head_status != STATUS_OK) begin
       head1_status = block_head_status;
-    end else if ((pass_count != 8'd0) && block_planes_zero) begin
-      head1_status = STATUS_PLANES;
-    end else if ((pass_count != 8'd0) && (pass_count > {2'd0, block_pass_limit})) begin
+    end else if ((pass_count != 8'd0) && (block_planes_zero || (pass_count > {2'd0, block_pass_limit}))) begin
       head1_status = STATUS_PASSES;
     end else begin
       head1_status = STATUS_OK;

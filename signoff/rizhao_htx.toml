@@ -42,3 +42,45 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ============================================================================
+# Ports beyond the locked stream budgets
+# ============================================================================
+
+# The stream ports keep their functional budgets in the shift mode.
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.830]
+output_ns = [0.0, 0.670]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.830]
+output_ns = [0.0, 0.670]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The test controller launches and captures scan data from its own registers.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0.0, 40.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"

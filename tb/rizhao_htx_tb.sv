@@ -379,9 +379,6 @@ module rizhao_htx_tb;
         in_handshakes++;
         last_progress = fabric_cycles;
         if (run_open_cycle < 0) run_open_cycle = core_cycles;
-        if (in_record[source_position] == WINDOW_MARGIN && source_position < after_base) begin
-          window_open_cycle = core_cycles;
-        end
         source_packet_open = !in_beats[source_position][64];
         source_position++;
         if (source_gap_chance > 0 && source_random() % 1024 < source_gap_chance) begin
@@ -438,7 +435,7 @@ module rizhao_htx_tb;
   int     received_records   = 0;
   int     aborted_records    = 0;
   int     forgotten_records  = 0;
-  int     window_left        = 0;
+  longint window_mq          = 0;
   int     after_base_record  = 0;
   longint window_close_cycle = -1;
   longint last_record_cycle  = 0;
@@ -499,11 +496,12 @@ module rizhao_htx_tb;
       last_bypass = number;
     end
 
-    // steady-state window
-    if (number >= WINDOW_MARGIN && number < sent_blocks - WINDOW_MARGIN) begin
-      window_left--;
-      if (window_left == 0) window_close_cycle = core_cycles;
+    // steady-state window, by the order in which records are received
+    if (received_records == WINDOW_MARGIN) window_open_cycle = core_cycles;
+    if (received_records > WINDOW_MARGIN && received_records <= sent_blocks - WINDOW_MARGIN) begin
+      window_mq += record_mq[number];
     end
+    if (received_records == sent_blocks - WINDOW_MARGIN) window_close_cycle = core_cycles;
   endfunction
 
   function automatic void receive_beat(logic [65:0] beat);
@@ -786,8 +784,9 @@ module rizhao_htx_tb;
       if (record_required[r]) required_left++;
     end
     sent_blocks = block_limit > 0 && block_limit < primary_records ? block_limit : primary_records;
-    window_left = sent_blocks - 2 * WINDOW_MARGIN;
-    if (figures_wanted && window_left < 1) fail_stop("the workload set has too few blocks for the steady-state window");
+    if (figures_wanted && sent_blocks <= 2 * WINDOW_MARGIN) begin
+      fail_stop("the workload set has too few blocks for the steady-state window");
+    end
     source_end = primary_end;
   endtask
 
@@ -930,13 +929,10 @@ module rizhao_htx_tb;
              in_handshakes, out_handshakes, received_records, aborted_records, forgotten_records, core_cycles);
 
     if (figures_wanted) begin
-      longint window_mq;
       longint whole_mq;
-      window_mq = 0;
-      whole_mq  = 0;
+      whole_mq = 0;
       for (int r = 0; r < sent_blocks; r++) begin
         whole_mq += record_mq[r];
-        if (r >= WINDOW_MARGIN && r < sent_blocks - WINDOW_MARGIN) window_mq += record_mq[r];
       end
       if (window_open_cycle < 0 || window_close_cycle <= window_open_cycle) begin
         fail("the steady-state window did not close after it opened");
@@ -944,8 +940,8 @@ module rizhao_htx_tb;
       end
       window_rate = 1000.0 * real'(window_mq) / real'(window_close_cycle - window_open_cycle);
       whole_rate  = 1000.0 * real'(whole_mq) / real'(last_record_cycle - run_open_cycle);
-      $display("steady-state window: blocks %0d to %0d, %0d MQ symbols in %0d core_clk cycles", WINDOW_MARGIN,
-               sent_blocks - WINDOW_MARGIN - 1, window_mq, window_close_cycle - window_open_cycle);
+      $display("steady-state window: records %0d to %0d in order received, %0d MQ symbols in %0d core_clk cycles",
+               WINDOW_MARGIN + 1, sent_blocks - WINDOW_MARGIN, window_mq, window_close_cycle - window_open_cycle);
       $display("whole run: %0d MQ symbols in %0d core_clk cycles, %0.1f per 1000 cycles, %0.2f %% under the window",
                whole_mq, last_record_cycle - run_open_cycle, whole_rate, 100.0 * (1.0 - whole_rate / window_rate));
       $display("FIGURE mq_symbols_per_kcycle %0.1f", window_rate);

@@ -286,9 +286,7 @@ module tb_ingest;
       status = 3;
     end else if (sent == 1) begin
       status = 6;
-    end else if ((passes > 0) && (planes == 0)) begin
-      status = 3;
-    end else if ((passes > 0) && (passes > 3 * planes - 2)) begin
+    end else if ((passes > 0) && ((planes == 0) || (passes > 3 * planes - 2))) begin
       status = 4;
     end
     if (status < 0) begin

@@ -1,0 +1,630 @@
+// ----------------------------------------------------------------------------
+// column_scheduler.sv - stripe column job queue for the bit-plane decoder
+// ----------------------------------------------------------------------------
+
+module column_scheduler (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  // Pass control
+  input  logic              pass_start,
+  input  logic [1:0]        pass_type,
+  input  logic              first_pass,
+  input  logic [3:0]        plane,
+  input  logic [4:0]        width_m1,
+  input  logic [2:0]        last_stripe,
+  input  logic [1:0]        last_rows_m1,
+  output logic              idle,
+
+  // Decoder progress and neighbour rows of the decoder stripe
+  input  logic [2:0]        decoder_stripe,
+  input  logic [31:0]       above_sig,
+  input  logic [31:0]       below_sig,
+  input  logic [7:0]        row_writable,
+  output logic [31:0]       candidates,
+
+  // Map rows of the walk stripe
+  output logic [2:0]        walk_stripe,
+  input  logic [31:0]       walk_map,
+  input  logic [31:0]       walk_full,
+  input  logic [31:0]       walk_swept,
+  input  logic              full_busy,
+
+  // First two visible queue entries (J1 and J2)
+  output logic [1:0]        head_kind,
+  output logic              head_ready,
+  output logic [4:0]        head_column,
+  output logic [63:0]       head_data,
+  output logic [3:0]        head_sig,
+  output logic [3:0]        head_left_sig,
+  output logic [3:0]        head_left_sign,
+  output logic [3:0]        head_right_sig,
+  output logic [3:0]        head_right_sign,
+  output logic [1:0]        second_kind,
+  output logic              second_ready,
+  output logic [4:0]        second_column,
+  output logic [63:0]       second_data,
+  output logic [3:0]        second_sig,
+  output logic [3:0]        second_left_sig,
+  output logic [3:0]        second_left_sign,
+  output logic [3:0]        second_right_sig,
+  output logic [3:0]        second_right_sign,
+  input  logic              pop,
+  output logic              drop,
+  output logic              head_clear,
+  output logic [4:0]        drop_column,
+  output logic              drop_sig3,
+  output logic              drop_sign3,
+
+  // Coefficient buffer reads
+  output logic              read_req,
+  output logic [7:0]        read_addr,
+  input  logic              read_gnt,
+  input  logic              read_rvalid,
+  input  logic [63:0]       read_rdata
+);
+
+  localparam int SLOTS = 6;
+
+  localparam logic [1:0] PASS_SIGPROP = 2'd1;
+  localparam logic [1:0] PASS_MAGREF  = 2'd2;
+
+  localparam logic [1:0] KIND_NONE       = 2'd0;
+  localparam logic [1:0] KIND_JOB        = 2'd1;
+  localparam logic [1:0] KIND_STRIPE_END = 2'd2;
+  localparam logic [1:0] KIND_PASS_END   = 2'd3;
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_WAIT,
+    WALK_LOAD,
+    WALK_SCAN
+  } walk_state_t;
+
+  walk_state_t walk_state;
+
+  function automatic logic [2:0] advance(input logic [2:0] index, input logic [2:0] amount);
+    logic [3:0] sum;
+    sum = 4'(index) + 4'(amount);
+    return (sum >= 4'(SLOTS)) ? 3'(sum - 4'(SLOTS)) : 3'(sum);
+  endfunction
+
+  // ==========================================================================
+  // Job slots
+  // ==========================================================================
+
+  logic [SLOTS-1:0][1:0]  slot_kind;
+  logic [SLOTS-1:0][4:0]  slot_column;
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOTS-1:0][3:0]  slot_sig;
+  logic [SLOTS-1:0][3:0]  slot_left_sig;
+  logic [SLOTS-1:0][3:0]  slot_left_sign;
+  logic [SLOTS-1:0][3:0]  slot_right_sig;
+  logic [SLOTS-1:0][3:0]  slot_right_sign;
+  logic [SLOTS-1:0][1:0]  slot_pending;
+  logic [SLOTS-1:0]       slot_sealed;
+  logic [SLOTS-1:0]       slot_last;
+  logic [SLOTS-1:0]       slot_coded;
+  logic [SLOTS-1:0]       slot_loaded;
+  logic [SLOTS-1:0]       slot_ready;
+  logic [2:0]             head;
+  logic [2:0]             tail;
+  logic [2:0]             used;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_ready[slot] = slot_sealed[slot] && (slot_pending[slot] == 2'd0);
+    end
+  end
+
+  // Jobs with nothing left to code (MagRef or cleanup columns whose samples
+  // were all coded earlier in the bit-plane) are passed over: the view shows
+  // the first two entries that are not such jobs, looking at most one entry
+  // ahead each time.
+  logic [2:0]      slot_empty;
+  logic [2:0][2:0] offset_slot;
+  logic            skip_first;
+  logic            skip_second;
+  logic [2:0]      first_offset;
+  logic [2:0]      second_offset;
+  logic [2:0]      first;
+  logic [2:0]      second;
+
+  function automatic logic coded_rows(input logic [63:0] data, input logic [3:0] sig, input logic last,
+                                      input logic [1:0] kind_pass, input logic [1:0] rows_m1,
+                                      input logic [3:0] bit_plane);
+    logic any;
+    any = 1'b0;
+    for (int row = 0; row < 4; row++) begin
+      if (!last || 2'(row) <= rows_m1) begin
+        if (kind_pass == PASS_MAGREF) begin
+          any = any | (|(data[16*row+3 +: 12] & (12'hFFE << bit_plane)));
+        end else begin
+          any = any | (!sig[row] && !data[16*row]);
+        end
+      end
+    end
+    return any || kind_pass == PASS_SIGPROP;
+  endfunction
+
+  always_comb begin
+    for (int offset = 0; offset < 3; offset++) begin
+      offset_slot[offset] = advance(head, 3'(offset));
+      slot_empty[offset]  = (used > 3'(offset)) && slot_ready[offset_slot[offset]]
+                         && slot_kind[offset_slot[offset]] == KIND_JOB && !slot_coded[offset_slot[offset]];
+    end
+  end
+
+  assign skip_first    = slot_empty[0];
+  assign first_offset  = 3'(skip_first);
+  assign skip_second   = skip_first ? 1'b0 : slot_empty[1];
+  assign second_offset = first_offset + 3'd1 + 3'(skip_second);
+  assign first         = offset_slot[first_offset[1:0]];
+  assign second        = skip_first ? offset_slot[2] : (skip_second ? offset_slot[2] : offset_slot[1]);
+
+  // One-hot AND-OR selection of the two visible entries
+  logic [SLOTS-1:0] first_select;
+  logic [SLOTS-1:0] second_select;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_select[slot]  = (used > first_offset) && first == 3'(slot);
+      second_select[slot] = (used > second_offset) && second == 3'(slot);
+    end
+  end
+
+  logic [2:0]  view_first;
+  logic [2:0]  view_distance;
+  logic [1:0]  view_head_kind;
+  logic        view_head_ready;
+  logic [4:0]  view_head_column;
+  logic [63:0] view_head_data;
+  logic [3:0]  view_head_sig;
+  logic [3:0]  view_head_left_sig;
+  logic [3:0]  view_head_left_sign;
+  logic [3:0]  view_head_right_sig;
+  logic [3:0]  view_head_right_sign;
+  logic [1:0]  view_second_kind;
+  logic        view_second_ready;
+  logic [4:0]  view_second_column;
+  logic [63:0] view_second_data;
+  logic [3:0]  view_second_sig;
+  logic [3:0]  view_second_left_sig;
+  logic [3:0]  view_second_left_sign;
+  logic [3:0]  view_second_right_sig;
+  logic [3:0]  view_second_right_sign;
+
+  always_comb begin
+    view_head_kind         = KIND_NONE;
+    view_head_ready        = 1'b0;
+    view_head_column       = 5'd0;
+    view_head_data         = 64'd0;
+    view_head_sig          = 4'd0;
+    view_head_left_sig     = 4'd0;
+    view_head_left_sign    = 4'd0;
+    view_head_right_sig    = 4'd0;
+    view_head_right_sign   = 4'd0;
+    view_second_kind       = KIND_NONE;
+    view_second_ready      = 1'b0;
+    view_second_column     = 5'd0;
+    view_second_data       = 64'd0;
+    view_second_sig        = 4'd0;
+    view_second_left_sig   = 4'd0;
+    view_second_left_sign  = 4'd0;
+    view_second_right_sig  = 4'd0;
+    view_second_right_sign = 4'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      view_head_kind         = view_head_kind | (slot_kind[slot] & {2{first_select[slot]}});
+      view_head_ready        = view_head_ready | (slot_ready[slot] & first_select[slot]);
+      view_head_column       = view_head_column | (slot_column[slot] & {5{first_select[slot]}});
+      view_head_data         = view_head_data | (slot_data[slot] & {64{first_select[slot] && slot_loaded[slot]}});
+      view_head_sig          = view_head_sig | (slot_sig[slot] & {4{first_select[slot] && slot_loaded[slot]}});
+      view_head_left_sig     = view_head_left_sig | (slot_left_sig[slot] & {4{first_select[slot]}});
+      view_head_left_sign    = view_head_left_sign | (slot_left_sign[slot] & {4{first_select[slot]}});
+      view_head_right_sig    = view_head_right_sig | (slot_right_sig[slot] & {4{first_select[slot]}});
+      view_head_right_sign   = view_head_right_sign | (slot_right_sign[slot] & {4{first_select[slot]}});
+      view_second_kind       = view_second_kind | (slot_kind[slot] & {2{second_select[slot]}});
+      view_second_ready      = view_second_ready | (slot_ready[slot] & second_select[slot]);
+      view_second_column     = view_second_column | (slot_column[slot] & {5{second_select[slot]}});
+      view_second_data       = view_second_data | (slot_data[slot] & {64{second_select[slot] && slot_loaded[slot]}});
+      view_second_sig        = view_second_sig | (slot_sig[slot] & {4{second_select[slot] && slot_loaded[slot]}});
+      view_second_left_sig   = view_second_left_sig | (slot_left_sig[slot] & {4{second_select[slot]}});
+      view_second_left_sign  = view_second_left_sign | (slot_left_sign[slot] & {4{second_select[slot]}});
+      view_second_right_sig  = view_second_right_sig | (slot_right_sig[slot] & {4{second_select[slot]}});
+      view_second_right_sign = view_second_right_sign | (slot_right_sign[slot] & {4{second_select[slot]}});
+    end
+  end
+
+
+  // The view is registered to keep the slot selection out of the decoder's
+  // planning path, so it lags the slots by one cycle. When the decoder pops
+  // the registered head, the entry after it moves up at once; the second
+  // entry is then unknown for a cycle, which the decoder never needs right
+  // after a pop.
+  logic shift_view;
+
+  assign shift_view = pop && first == view_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_kind    <= KIND_NONE;
+      head_ready   <= 1'b0;
+      second_kind  <= KIND_NONE;
+      second_ready <= 1'b0;
+    end else begin
+      head_kind    <= shift_view ? view_second_kind : view_head_kind;
+      head_ready   <= shift_view ? view_second_ready : view_head_ready;
+      second_kind  <= pop ? KIND_NONE : view_second_kind;
+      second_ready <= pop ? 1'b0 : view_second_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_column       <= shift_view ? view_second_column : view_head_column;
+    head_data         <= shift_view ? view_second_data : view_head_data;
+    head_sig          <= shift_view ? view_second_sig : view_head_sig;
+    head_left_sig     <= shift_view ? view_second_left_sig : view_head_left_sig;
+    head_left_sign    <= shift_view ? view_second_left_sign : view_head_left_sign;
+    head_right_sig    <= shift_view ? view_second_right_sig : view_head_right_sig;
+    head_right_sign   <= shift_view ? view_second_right_sign : view_head_right_sign;
+    second_column     <= view_second_column;
+    second_data       <= view_second_data;
+    second_sig        <= view_second_sig;
+    second_left_sig   <= view_second_left_sig;
+    second_left_sign  <= view_second_left_sign;
+    second_right_sig  <= view_second_right_sig;
+    second_right_sign <= view_second_right_sign;
+  end
+
+  // The entry passed over leaves row 3 of its column for the next stripe
+  assign drop_column = slot_column[head];
+  assign drop_sig3   = slot_loaded[head] && slot_sig[head][3];
+  assign drop_sign3  = slot_loaded[head] && slot_data[head][63];
+
+  // Slot of the registered head entry, so that a pop removes exactly the
+  // entries up to it even when the slots have moved on meanwhile
+  always_ff @(posedge clk) begin
+    view_first <= shift_view ? second : first;
+  end
+
+  // ==========================================================================
+  // Stripe vectors
+  // ==========================================================================
+
+  logic [2:0]  stripe;
+  logic [31:0] width_mask;
+  logic [31:0] spread_map;
+  logic [31:0] spread_above;
+  logic [31:0] spread_below;
+  logic [31:0] load_candidates;
+  logic [31:0] load_own_read;
+  logic [31:0] load_reads;
+  logic [31:0] cand;
+  logic [31:0] reads;
+  logic [31:0] visits;
+
+  function automatic logic [31:0] spread(input logic [31:0] row);
+    return row | (row << 1) | (row >> 1);
+  endfunction
+
+  assign width_mask   = 32'hFFFF_FFFF >> (5'd31 - width_m1);
+  assign spread_map   = spread(walk_map);
+  assign spread_above = spread(above_sig);
+  assign spread_below = spread(below_sig);
+
+  // A SigProp candidate has at least one sample with a significant neighbour
+  // when the stripe starts. Columns that gain one later in the stripe are
+  // added by the decoder itself.
+  always_comb begin
+    case (pass_type)
+      PASS_SIGPROP: begin
+        load_candidates = width_mask & ~walk_full & (spread_map | spread_above | spread_below);
+        load_own_read   = walk_map;
+      end
+      PASS_MAGREF: begin
+        load_candidates = width_mask & walk_map;
+        load_own_read   = 32'hFFFF_FFFF;
+      end
+      default: begin
+        load_candidates = width_mask & ~walk_full & ~(first_pass ? 32'd0 : walk_swept);
+        load_own_read   = first_pass ? 32'd0 : 32'hFFFF_FFFF;
+      end
+    endcase
+    if (first_pass) begin
+      load_reads = 32'd0;
+    end else begin
+      load_reads = (walk_map & ((load_candidates << 1) | (load_candidates >> 1)))
+                 | (load_candidates & load_own_read);
+    end
+  end
+
+  assign candidates  = cand;
+  assign walk_stripe = stripe;
+
+  // ==========================================================================
+  // Column walk
+  // ==========================================================================
+
+  logic [5:0]  cursor;
+  logic [31:0] pending_visits;
+  logic        visit_found;
+  logic [4:0]  visit;
+  logic        visit_read;
+  logic        visit_job;
+  logic        visit_left_job;
+  logic        visit_right_job;
+  logic        allocate_visit;
+  logic        allocate_right;
+  logic [2:0]  allocations;
+  logic        room;
+  logic        step;
+  logic        marker_step;
+  logic        last_valid;
+  logic [4:0]  last_column;
+  logic [2:0]  last_slot;
+  logic [2:0]  before_slot;
+  logic [2:0]  left_job_slot;
+  logic [2:0]  visit_slot;
+  logic [2:0]  right_slot;
+  logic        pop_empty;
+  logic [2:0]  popped;
+
+  assign visits         = cand | reads;
+  assign pending_visits = visits & (32'hFFFF_FFFF << cursor[4:0]) & {32{!cursor[5]}};
+
+  always_comb begin
+    visit_found = 1'b0;
+    visit       = 5'd0;
+    for (int column = 31; column >= 0; column--) begin
+      if (pending_visits[column]) begin
+        visit_found = 1'b1;
+        visit       = 5'(column);
+      end
+    end
+  end
+
+  assign visit_read      = reads[visit];
+  assign visit_job       = cand[visit];
+  assign visit_left_job  = (visit != 5'd0) && cand[visit - 5'd1];
+  assign visit_right_job = (visit != 5'd31) && cand[visit + 5'd1];
+
+  // A read of column c carries the right neighbour of job c-1, the data of
+  // job c and the left neighbour of job c+1, so job c+1 takes its slot then.
+  assign allocate_visit = visit_job && !(last_valid && last_column == visit);
+  assign allocate_right = visit_right_job && visit_read;
+  assign allocations    = 3'(allocate_visit) + 3'(allocate_right);
+  // Room counts only entries already free, so that allocation does not wait
+  // on the decoder's pop in the same cycle.
+  assign room           = 3'(SLOTS) - used >= allocations;
+
+  assign left_job_slot = (last_valid && last_column == visit - 5'd1) ? last_slot : before_slot;
+  assign visit_slot    = allocate_visit ? tail : last_slot;
+  assign right_slot    = advance(tail, 3'(allocate_visit));
+
+  assign step        = (walk_state == WALK_SCAN) && visit_found && room && (!visit_read || read_gnt);
+  assign marker_step = (walk_state == WALK_SCAN) && !visit_found && used != 3'(SLOTS);
+
+  assign read_req  = (walk_state == WALK_SCAN) && visit_found && visit_read && room;
+  assign read_addr = {stripe, visit};
+
+  assign view_distance = (view_first >= head) ? view_first - head : view_first + 3'(SLOTS) - head;
+  assign pop_empty     = !pop && skip_first;
+  assign popped        = pop ? view_distance + 3'd1 : 3'(pop_empty);
+  assign drop          = pop ? view_distance != 3'd0 : skip_first;
+  assign head_clear    = view_distance == 3'd0 && !skip_first;
+
+  // ==========================================================================
+  // Walk state machine
+  // ==========================================================================
+
+  logic wait_done;
+
+  assign wait_done = (pass_type == PASS_SIGPROP) ? (decoder_stripe == stripe)
+                   : (!first_pass || row_writable[stripe]);
+
+  assign idle = walk_state == WALK_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_state <= WALK_IDLE;
+      stripe     <= 3'd0;
+      cursor     <= 6'd0;
+      last_valid <= 1'b0;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (pass_start) begin
+            walk_state <= WALK_WAIT;
+            stripe     <= 3'd0;
+          end
+        end
+        WALK_WAIT: begin
+          if (wait_done) begin
+            walk_state <= WALK_LOAD;
+          end
+        end
+        WALK_LOAD: begin
+          if (!full_busy) begin
+            walk_state <= WALK_SCAN;
+            cursor     <= 6'd0;
+            last_valid <= 1'b0;
+          end
+        end
+        default: begin
+          if (step) begin
+            cursor <= 6'(visit) + 6'd1;
+            if (allocate_visit || allocate_right) begin
+              last_valid  <= 1'b1;
+              last_column <= allocate_right ? visit + 5'd1 : visit;
+              last_slot   <= allocate_right ? right_slot : tail;
+              before_slot <= (allocate_visit && allocate_right) ? tail : last_slot;
+            end
+          end else if (marker_step) begin
+            if (stripe == last_stripe) begin
+              walk_state <= WALK_IDLE;
+            end else begin
+              walk_state <= WALK_WAIT;
+              stripe     <= stripe + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand  <= 32'd0;
+      reads <= 32'd0;
+    end else if (walk_state == WALK_LOAD && !full_busy) begin
+      cand  <= load_candidates;
+      reads <= load_reads & width_mask;
+    end
+  end
+
+  // ==========================================================================
+  // Slot allocation and read routing
+  // ==========================================================================
+
+  logic       issue;
+  logic [8:0] issue_route;
+  logic [8:0] route_stage1;
+  logic [8:0] route_stage2;
+  logic [2:0] route_valid1;
+  logic [2:0] route_valid2;
+  logic [3:0] response_sig;
+  logic [3:0] response_sign;
+  logic [SLOTS-1:0] allocate_here;
+  logic [SLOTS-1:0] allocate_right_here;
+  logic [SLOTS-1:0] own_response;
+
+  assign issue       = step && visit_read;
+  assign issue_route = {right_slot, visit_slot, left_job_slot};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      route_valid1 <= 3'd0;
+      route_valid2 <= 3'd0;
+    end else begin
+      route_valid1 <= issue ? {allocate_right, visit_job, visit_left_job} : 3'd0;
+      route_valid2 <= route_valid1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    route_stage1 <= issue_route;
+    route_stage2 <= route_stage1;
+  end
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      response_sig[row]  = |read_rdata[16*row+3 +: 12];
+      response_sign[row] = read_rdata[16*row+15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      used <= 3'd0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_pending[slot] <= 2'd0;
+        slot_sealed[slot]  <= 1'b0;
+        slot_kind[slot]    <= KIND_NONE;
+      end
+    end else begin
+      head <= advance(head, popped);
+      tail <= advance(tail, step ? allocations : 3'(marker_step));
+      used <= used - popped + (step ? allocations : 3'(marker_step));
+
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        // pending reads
+        slot_pending[slot] <= slot_pending[slot]
+                            + 2'(issue && visit_left_job && left_job_slot == 3'(slot))
+                            + 2'(issue && visit_job && visit_slot == 3'(slot))
+                            + 2'(issue && allocate_right && right_slot == 3'(slot))
+                            - 2'(read_rvalid && route_valid2[0] && route_stage2[2:0] == 3'(slot))
+                            - 2'(read_rvalid && route_valid2[1] && route_stage2[5:3] == 3'(slot))
+                            - 2'(read_rvalid && route_valid2[2] && route_stage2[8:6] == 3'(slot));
+
+        // sealing: no later read can route into a job left of the next visit
+        if (walk_state == WALK_SCAN && slot_kind[slot] == KIND_JOB
+            && (!visit_found || 6'(slot_column[slot]) + 6'd1 < 6'(visit) || (step && slot_column[slot] < visit))) begin
+          slot_sealed[slot] <= 1'b1;
+        end
+
+        // allocation
+        if ((step && allocate_visit && tail == 3'(slot)) || (step && allocate_right && right_slot == 3'(slot))) begin
+          slot_kind[slot]   <= KIND_JOB;
+          slot_sealed[slot] <= 1'b0;
+        end
+        if (marker_step && tail == 3'(slot)) begin
+          slot_kind[slot]   <= (stripe == last_stripe) ? KIND_PASS_END : KIND_STRIPE_END;
+          slot_sealed[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      allocate_here[slot]       = step && allocate_visit && tail == 3'(slot);
+      allocate_right_here[slot] = step && allocate_right && right_slot == 3'(slot);
+      own_response[slot]        = read_rvalid && route_valid2[1] && route_stage2[5:3] == 3'(slot);
+    end
+  end
+
+  // Slot data words are clocked through their own gates and taken straight
+  // from the read bus; a slot without an own read shows zero data.
+  logic [SLOTS-1:0] data_clk;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (own_response[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[slot])
+    );
+
+    logic [63:0] data_word;
+    logic [3:0]  sig_bits;
+
+    always_ff @(posedge data_clk[slot]) begin
+      data_word <= read_rdata;
+      sig_bits  <= response_sig;
+    end
+
+    assign slot_data[slot] = data_word;
+    assign slot_sig[slot]  = sig_bits;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (allocate_here[slot] || allocate_right_here[slot] || (marker_step && tail == 3'(slot))) begin
+        slot_column[slot]     <= allocate_right_here[slot] ? visit + 5'd1 : visit;
+        slot_last[slot]       <= stripe == last_stripe;
+        slot_coded[slot]      <= 1'b1;
+        slot_loaded[slot]     <= 1'b0;
+        slot_left_sig[slot]   <= 4'd0;
+        slot_left_sign[slot]  <= 4'd0;
+        slot_right_sig[slot]  <= 4'd0;
+        slot_right_sign[slot] <= 4'd0;
+      end
+      if (read_rvalid && route_valid2[0] && route_stage2[2:0] == 3'(slot)) begin
+        slot_right_sig[slot]  <= response_sig;
+        slot_right_sign[slot] <= response_sign;
+      end
+      if (own_response[slot]) begin
+        slot_loaded[slot] <= 1'b1;
+        slot_coded[slot]  <= coded_rows(read_rdata, response_sig, slot_last[slot], pass_type, last_rows_m1, plane);
+      end
+      if (read_rvalid && route_valid2[2] && route_stage2[8:6] == 3'(slot)) begin
+        slot_left_sig[slot]  <= response_sig;
+        slot_left_sign[slot] <= response_sign;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+// ----------------------------------------------------------------------------
+// mq_byte_fetch.sv - codeword byte prefetch and BYTEIN record queue
+// ----------------------------------------------------------------------------
+
+module mq_byte_fetch (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Segment control
+  input  logic        segment_start,
+  input  logic [7:0]  segment_base,
+  input  logic [10:0] segment_offset,
+  input  logic [11:0] segment_length,
+
+  // Byte buffer read port
+  output logic        read_req,
+  output logic [7:0]  read_addr,
+  input  logic        read_gnt,
+  input  logic        read_rvalid,
+  input  logic [63:0] read_rdata,
+
+  // Record queue head
+  output logic [2:0]  record_count,
+  output logic [7:0]  record0_value,
+  output logic        record0_stuffed,
+  output logic [7:0]  record1_value,
+  output logic        record1_stuffed,
+  input  logic [1:0]  record_pop
+);
+
+  logic [7:0]  base;
+  logic [11:0] position;
+  logic [12:0] segment_end;
+  logic [8:0]  fetch_word;
+  logic [8:0]  last_word;
+  logic        fetch_enable;
+  logic [1:0]  inflight;
+  logic [1:0]  discard;
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic        word0_valid;
+  logic        word1_valid;
+  logic        previous_ff;
+  logic        marker;
+  logic [3:0][8:0] queue;
+  logic [2:0]  count;
+
+  logic        in_segment;
+  logic [7:0]  byte_value;
+  logic        byte_ready;
+  logic        take_marker;
+  logic        produce;
+  logic [8:0]  produced;
+  logic        consume;
+  logic        word_pop;
+  logic [2:0]  count_after_pop;
+  logic [1:0]  buffered;
+  logic        accept_data;
+  logic [1:0]  inflight_next;
+
+  // ==========================================================================
+  // Word fetch
+  // ==========================================================================
+
+  assign buffered  = 2'(word0_valid) + 2'(word1_valid);
+  assign read_req  = fetch_enable && (fetch_word <= last_word) && (3'(buffered) + 3'(inflight) < 3'd2);
+  assign read_addr = base + fetch_word[7:0];
+
+  assign accept_data   = read_rvalid && (discard == 2'd0);
+  assign inflight_next = inflight + 2'(read_req && read_gnt) - 2'(read_rvalid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_enable <= 1'b0;
+      inflight     <= 2'd0;
+      discard      <= 2'd0;
+    end else begin
+      inflight <= inflight_next;
+      if (segment_start) begin
+        fetch_enable <= segment_length != 12'd0;
+        discard      <= inflight_next;
+      end else if (read_rvalid && discard != 2'd0) begin
+        discard <= discard - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_start) begin
+      base        <= segment_base;
+      fetch_word  <= {1'b0, segment_offset[10:3]};
+      last_word   <= 9'((13'(segment_offset) + 13'(segment_length) - 13'd1) >> 3);
+      segment_end <= 13'(segment_offset) + 13'(segment_length);
+    end else if (read_req && read_gnt) begin
+      fetch_word <= fetch_word + 9'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Word buffer
+  // ==========================================================================
+
+  assign word_pop = consume && (position[2:0] == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (rst || segment_start) begin
+      word0_valid <= 1'b0;
+      word1_valid <= 1'b0;
+    end else begin
+      case ({word_pop, accept_data})
+        2'b01: begin
+          if (!word0_valid) begin
+            word0_valid <= 1'b1;
+          end else begin
+            word1_valid <= 1'b1;
+          end
+        end
+        2'b10: begin
+          word0_valid <= word1_valid;
+          word1_valid <= 1'b0;
+        end
+        2'b11: begin
+          word0_valid <= 1'b1;
+          word1_valid <= word1_valid;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case ({word_pop, accept_data})
+      2'b01: begin
+        if (!word0_valid) begin
+          word0 <= read_rdata;
+        end else begin
+          word1 <= read_rdata;
+        end
+      end
+      2'b10: begin
+        word0 <= word1;
+      end
+      2'b11: begin
+        if (word1_valid) begin
+          word0 <= word1;
+          word1 <= read_rdata;
+        end else begin
+          word0 <= read_rdata;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Record generation
+  // ==========================================================================
+
+  // Bytes past the segment end read as 0xFF. A byte above 0x8F after 0xFF is a
+  // marker: from then on every record is 0xFF and the position stays.
+  assign in_segment  = 13'(position) < segment_end;
+  assign byte_value  = in_segment ? word0[8*position[2:0] +: 8] : 8'hFF;
+  assign byte_ready  = !in_segment || word0_valid;
+  assign take_marker = marker || (previous_ff && byte_ready && byte_value > 8'h8F);
+
+  assign count_after_pop = count - 3'(record_pop);
+  assign produce         = (count_after_pop < 3'd4) && (marker || byte_ready);
+  assign consume         = produce && !take_marker && in_segment;
+  assign produced        = take_marker ? {8'hFF, 1'b0} : {byte_value, previous_ff};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position    <= 12'd0;
+      previous_ff <= 1'b0;
+      marker      <= 1'b0;
+    end else if (segment_start) begin
+      position    <= {1'b0, segment_offset};
+      previous_ff <= 1'b0;
+      marker      <= 1'b0;
+    end else if (produce) begin
+      if (take_marker) begin
+        marker <= 1'b1;
+      end else begin
+        previous_ff <= byte_value == 8'hFF;
+        if (in_segment) begin
+          position <= position + 12'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record queue
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst || segment_start) begin
+      count <= 3'd0;
+    end else begin
+      count <= count_after_pop + 3'(produce);
+    end
+  end
+
+  // Shift out the popped records and append the new one behind the rest.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (3'(slot) < count_after_pop) begin
+        case (record_pop)
+          2'd0:    queue[slot] <= queue[slot];
+          2'd1:    queue[slot] <= (slot < 3) ? queue[(slot + 1) % 4] : queue[slot];
+          default: queue[slot] <= (slot < 2) ? queue[(slot + 2) % 4] : queue[slot];
+        endcase
+      end else if (produce && 3'(slot) == count_after_pop) begin
+        queue[slot] <= produced;
+      end
+    end
+  end
+
+  assign record_count    = count;
+  assign record0_value   = queue[0][8:1];
+  assign record0_stuffed = queue[0][0];
+  assign record1_value   = queue[1][8:1];
+  assign record1_stuffed = queue[1][0];
+
+endmodule

@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// stripe_maps.sv - column significance maps and stripe top-row state
+// ----------------------------------------------------------------------------
+
+module stripe_maps (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Column update at retirement, into the row of the decoder stripe
+  input  logic        write_valid,
+  input  logic [4:0]  write_column,
+  input  logic        write_any,
+  input  logic        write_full,
+  input  logic        write_top_sig,
+  input  logic        write_top_sign,
+  input  logic        write_swept,
+  input  logic [31:0] write_bottom,
+
+  // Row update at the end of the decoder stripe, and clear at block start
+  input  logic        flush,
+  input  logic        flush_swept,
+  input  logic [2:0]  flush_stripe,
+  input  logic        clear,
+
+  // Row reads
+  input  logic [2:0]  any_stripe,
+  output logic [31:0] any_row,
+  input  logic [2:0]  full_stripe,
+  output logic [31:0] full_row,
+  output logic [31:0] swept_row,
+  output logic [31:0] bottom_row,
+  input  logic [2:0]  top_stripe,
+  output logic [31:0] top_sig_row,
+  output logic [31:0] top_sign_row
+);
+
+  // The column maps and top rows only ever set bits during a block, so a stripe row is
+  // updated once per stripe by ORing in the bits set meanwhile. Each row is
+  // clocked through its own gate instead of a hold multiplexer per bit.
+  logic [7:0][31:0] any_map;
+  logic [7:0][31:0] full_map;
+  logic [7:0][31:0] top_sig;
+  logic [7:0][31:0] top_sign;
+  logic [7:0][31:0] swept;
+  logic [7:0][31:0] bottom_sign;
+
+  logic [31:0] set_any;
+  logic [31:0] set_full;
+  logic [31:0] set_top_sig;
+  logic [31:0] set_top_sign;
+  logic [31:0] set_swept;
+  logic [31:0] next_any;
+  logic [31:0] next_full;
+  logic [31:0] next_top_sig;
+  logic [31:0] next_top_sign;
+  logic [31:0] next_swept;
+  logic [31:0] column_select;
+  logic [7:0]  row_clk;
+  logic [7:0]  swept_clk;
+
+  // ==========================================================================
+  // Bits set in the decoder stripe
+  // ==========================================================================
+
+  assign column_select = write_valid ? (32'd1 << write_column) : 32'd0;
+  assign next_any      = set_any | (write_any ? column_select : 32'd0);
+  assign next_full     = set_full | (write_full ? column_select : 32'd0);
+  assign next_top_sig  = set_top_sig | (write_top_sig ? column_select : 32'd0);
+  assign next_top_sign = set_top_sign | (write_top_sign ? column_select : 32'd0);
+  assign next_swept    = set_swept | (write_swept ? column_select : 32'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || flush) begin
+      set_any      <= 32'd0;
+      set_full     <= 32'd0;
+      set_top_sig  <= 32'd0;
+      set_top_sign <= 32'd0;
+      set_swept    <= 32'd0;
+    end else begin
+      set_any      <= next_any;
+      set_full     <= next_full;
+      set_top_sig  <= next_top_sig;
+      set_top_sign <= next_top_sign;
+      set_swept    <= next_swept;
+    end
+  end
+
+  // ==========================================================================
+  // Stripe rows
+  // ==========================================================================
+
+  for (genvar stripe = 0; stripe < 8; stripe++) begin : g_row
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (rst || clear || (flush && flush_stripe == 3'(stripe))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk[stripe])
+    );
+
+    logic [31:0] any_bits;
+    logic [31:0] full_bits;
+    logic [31:0] top_sig_bits;
+    logic [31:0] top_sign_bits;
+    logic [31:0] bottom_sign_bits;
+
+    // The bottom-row signs are replaced by the complete row 3 of the stripe
+    always_ff @(posedge row_clk[stripe]) begin
+      if (rst || clear) begin
+        any_bits         <= 32'd0;
+        full_bits        <= 32'd0;
+        top_sig_bits     <= 32'd0;
+        top_sign_bits    <= 32'd0;
+        bottom_sign_bits <= 32'd0;
+      end else begin
+        any_bits         <= any_bits | next_any;
+        full_bits        <= full_bits | next_full;
+        top_sig_bits     <= top_sig_bits | next_top_sig;
+        top_sign_bits    <= top_sign_bits | next_top_sign;
+        bottom_sign_bits <= write_bottom;
+      end
+    end
+
+    assign any_map[stripe]  = any_bits;
+    assign full_map[stripe] = full_bits;
+    assign top_sig[stripe]  = top_sig_bits;
+    assign top_sign[stripe] = top_sign_bits;
+    assign bottom_sign[stripe] = bottom_sign_bits;
+
+    // Columns whose samples a SigProp pass has all coded or found significant,
+    // replaced at each SigProp stripe end and read by the cleanup pass
+    logic [31:0] swept_bits;
+
+    clock_gate u_swept_gate (
+      .clk         (clk),
+      .enable      (rst || clear || (flush_swept && flush_stripe == 3'(stripe))),
+      .test_enable (scan_en),
+      .gated_clk   (swept_clk[stripe])
+    );
+
+    always_ff @(posedge swept_clk[stripe]) begin
+      if (rst || clear) begin
+        swept_bits <= 32'd0;
+      end else begin
+        swept_bits <= next_swept;
+      end
+    end
+
+    assign swept[stripe] = swept_bits;
+  end
+
+  // ==========================================================================
+  // Row reads
+  // ==========================================================================
+
+  // One-hot AND-OR selection maps onto AO222 cells
+  always_comb begin
+    any_row      = 32'd0;
+    full_row     = 32'd0;
+    swept_row    = 32'd0;
+    bottom_row   = 32'd0;
+    top_sig_row  = 32'd0;
+    top_sign_row = 32'd0;
+    for (int stripe = 0; stripe < 8; stripe++) begin
+      any_row      = any_row | (any_map[stripe] & {32{any_stripe == 3'(stripe)}});
+      full_row     = full_row | (full_map[stripe] & {32{full_stripe == 3'(stripe)}});
+      swept_row    = swept_row | (swept[stripe] & {32{full_stripe == 3'(stripe)}});
+      bottom_row   = bottom_row | (bottom_sign[stripe] & {32{full_stripe == 3'(stripe)}});
+      top_sig_row  = top_sig_row | (top_sig[stripe] & {32{top_stripe == 3'(stripe)}});
+      top_sign_row = top_sign_row | (top_sign[stripe] & {32{top_stripe == 3'(stripe)}});
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# synth.sh - quick decode lane synthesis and static timing estimate
+# ----------------------------------------------------------------------------
+set -euo pipefail
+
+: "${FLOW_HOME:?FLOW_HOME must point at the installed flow}"
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/lane}/synth
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+# Slow corner, RVT and LVT only
+libs=()
+for group in SIMPLE AO OA INVBUF; do
+  for vt in RVT LVT; do
+    zcat "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz > "$build/${group}_${vt}.lib"
+    libs+=("$build/${group}_${vt}.lib")
+  done
+done
+for vt in RVT LVT; do
+  cp "$lib_dir"/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib "$build/SEQ_${vt}.lib"
+  libs+=("$build/SEQ_${vt}.lib")
+done
+
+rtl="$root/rtl"
+sources="$rtl/mq_state_table.sv $rtl/mq_byte_fetch.sv $rtl/mq_decoder.sv $rtl/context_logic.sv \
+  $rtl/stripe_maps.sv $rtl/column_scheduler.sv $rtl/bitplane_decoder.sv $rtl/byte_buffer.sv \
+  $rtl/coef_buffer.sv $rtl/sram_256x64.sv $rtl/clock_gate.sv $rtl/decode_lane.sv"
+
+abc_libs=""
+read_libs=""
+for lib in "${libs[@]}"; do
+  abc_libs+=" -liberty $lib"
+  read_libs+="read_liberty -lib $lib; "
+done
+
+yosys -q -l "$build/yosys.log" -p "
+  $read_libs
+  read_liberty -lib $lib_dir/fakeram_256x64.lib
+  read_slang --ignore-assertions $sources --top decode_lane
+  hierarchy -check -top decode_lane
+  synth -top decode_lane -flatten
+  dfflibmap -liberty $build/SEQ_LVT.lib
+  abc -D 1111 $abc_libs
+  opt_clean -purge
+  tee -o $build/stat.txt stat -liberty $build/SEQ_LVT.lib -liberty $build/SIMPLE_LVT.lib
+  write_verilog -noattr $build/decode_lane.v
+"
+
+cat > "$build/sta.tcl" <<TCL
+foreach lib {${libs[*]} $lib_dir/fakeram_256x64.lib} { read_liberty \$lib }
+read_verilog $build/decode_lane.v
+link_design decode_lane
+create_clock -name core_clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_timing_derate -late 1.05
+set_input_delay 300 -clock core_clk [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay 300 -clock core_clk [all_outputs]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout}
+report_tns
+report_wns
+TCL
+sta -no_splash -exit "$build/sta.tcl" > "$build/sta.txt" 2>&1 || true
+grep -E "Number of cells|Chip area" "$build/stat.txt" | head -3
+grep -E "^(wns|tns)" "$build/sta.txt" || tail -20 "$build/sta.txt"
