@@ -18,13 +18,16 @@ module async_fifo #(
   input  logic             rd_rst,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_ready
+  input  logic             rd_ready,
+
+  // Test
+  input  logic             scan_en
 );
 
   localparam int ADDR_WIDTH = $clog2(DEPTH);
   localparam int PTR_WIDTH  = ADDR_WIDTH + 1;
 
-  logic [WIDTH-1:0]     storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [PTR_WIDTH-1:0] wr_binary;
   logic [PTR_WIDTH-1:0] wr_gray;
@@ -43,6 +46,7 @@ module async_fifo #(
   logic                 stored;
   logic                 head_free;
   logic                 move;
+  logic                 head_clk;
   logic [WIDTH-1:0]     head_data;
 
   // ==========================================================================
@@ -73,11 +77,24 @@ module async_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+  // Storage entries. Their gates are held open in reset like every other gate of
+  // the block, although the words themselves carry no reset.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_word;
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      ((write && (wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(e))) || wr_rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= wr_data;
     end
+
+    assign storage[e] = entry_word;
   end
 
   cdc_sync #(
@@ -119,10 +136,15 @@ module async_fifo #(
   end
 
   // A word is read only after its write pointer has passed the synchronizer
-  always_ff @(posedge rd_clk) begin
-    if (move) begin
-      head_data <= storage[rd_binary[ADDR_WIDTH-1:0]];
-    end
+  clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (move || rd_rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= storage[rd_binary[ADDR_WIDTH-1:0]];
   end
 
   assign rd_data = head_data;

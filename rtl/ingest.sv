@@ -7,6 +7,7 @@ module ingest #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Input FIFO read side
   input  logic                 rd_valid,
@@ -95,7 +96,7 @@ module ingest #(
   logic [3:0]   config_count;
   logic [7:0]   config_mask;
   logic [15:0]  config_window;
-  logic [63:0]  config_rotated;
+  logic [7:0][6:0] config_rotated;
   logic [4:0]   config_row;
   logic [4:0]   config_row_next;
   logic [63:0]  config_write;
@@ -144,7 +145,8 @@ module ingest #(
   logic         length_over;
   logic         length_sum_zero;
   logic         length_row_busy;
-  logic [47:0]  length_buffer [LENGTH_ROWS];
+  logic         length_write;
+  logic [LENGTH_ROWS-1:0][47:0] length_buffer;
 
   // Data beats
   logic [7:0]   data_index;
@@ -216,33 +218,50 @@ module ingest #(
   // Entry byte j of the beat goes to the table column (first index + j) mod 8
   always_comb begin
     for (int column = 0; column < 8; column++) begin
-      config_rotated[8 * column +: 8] = beat[8 * 3'(column - int'(config_index[2:0])) +: 8];
+      config_rotated[column] = beat[8 * 3'(column - int'(config_index[2:0])) +: 7];
     end
   end
 
+  // rd_ready is always set in S_CONFIG, so the write takes rd_valid alone. This keeps the
+  // byte buffer handshake off the paths into the table's clock gates.
   always_comb begin
     for (int entry = 0; entry < 64; entry++) begin
-      config_write[entry] = (state == S_CONFIG) & consume &
+      config_write[entry] = (state == S_CONFIG) & rd_valid &
                             (((config_row == 5'(entry / 8)) & config_window[entry % 8]) |
                              ((config_row_next == 5'(entry / 8)) & config_window[8 + entry % 8]));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= entry_valid | config_write;
-    end
-  end
+  // Table entries
+  for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+    logic       entry_clk;
+    logic       valid_bit;
+    logic [4:0] mb_word;
+    logic [1:0] orient_word;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 64; entry++) begin
-      if (config_write[entry]) begin
-        entry_mb[entry]     <= config_rotated[8 * (entry % 8) +: 5];
-        entry_orient[entry] <= config_rotated[8 * (entry % 8) + 5 +: 2];
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (config_write[entry] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        valid_bit <= 1'b0;
+      end else begin
+        valid_bit <= 1'b1;
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      mb_word     <= config_rotated[entry % 8][4:0];
+      orient_word <= config_rotated[entry % 8][6:5];
+    end
+
+    assign entry_valid[entry]  = valid_bit;
+    assign entry_mb[entry]     = mb_word;
+    assign entry_orient[entry] = orient_word;
   end
 
   // Configuration progress
@@ -377,17 +396,33 @@ module ingest #(
 
   assign block_two = block_bytes > 12'd1024;
 
-  // The last row holds passes 32 and 33 only, since n is at most 34 once checked.
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < LENGTH_ROWS - 1; row++) begin
-      if ((state == S_LENGTHS) && consume && (length_row == 4'(row))) begin
-        length_buffer[row] <= {length_field[3][11:0], length_field[2][11:0],
-                               length_field[1][11:0], length_field[0][11:0]};
+  // Length rows. As for the table, the write is formed without the byte buffer handshake.
+  assign length_write = (state == S_LENGTHS) & rd_valid & ~length_row_busy;
+
+  for (genvar row = 0; row < LENGTH_ROWS; row++) begin : g_length_row
+    logic        row_clk;
+    logic [47:0] row_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((length_write && (length_row == 4'(row))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    // The last row holds passes 32 and 33 only, since n is at most 34 once checked.
+    if (row == LENGTH_ROWS - 1) begin : g_last
+      always_ff @(posedge row_clk) begin
+        row_word <= {24'd0, length_field[1][11:0], length_field[0][11:0]};
+      end
+    end else begin : g_full
+      always_ff @(posedge row_clk) begin
+        row_word <= {length_field[3][11:0], length_field[2][11:0],
+                     length_field[1][11:0], length_field[0][11:0]};
       end
     end
-    if ((state == S_LENGTHS) && consume && (length_row == 4'(LENGTH_ROWS - 1))) begin
-      length_buffer[LENGTH_ROWS - 1] <= {24'd0, length_field[1][11:0], length_field[0][11:0]};
-    end
+
+    assign length_buffer[row] = row_word;
   end
 
   // ==========================================================================

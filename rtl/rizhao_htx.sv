@@ -209,7 +209,8 @@ module rizhao_htx (
     .rd_rst   (core_fifo_rst),
     .rd_valid (in_rd_valid),
     .rd_data  (in_rd_data),
-    .rd_ready (in_rd_ready)
+    .rd_ready (in_rd_ready),
+    .scan_en  (scan_en)
   );
 
   ingest #(
@@ -217,6 +218,7 @@ module rizhao_htx (
   ) u_ingest (
     .clk         (core_clk),
     .rst         (core_dp_rst),
+    .scan_en     (scan_en),
     .rd_valid    (in_rd_valid),
     .rd_data     (in_rd_data),
     .rd_ready    (in_rd_ready),
@@ -465,7 +467,8 @@ module rizhao_htx (
     .rd_rst   (output_read_rst),
     .rd_valid (out_rd_valid),
     .rd_data  (out_rd_data),
-    .rd_ready (out_rd_ready)
+    .rd_ready (out_rd_ready),
+    .scan_en  (scan_en)
   );
 
   axis_tx u_axis_tx (

@@ -27,8 +27,10 @@ htx_ctrl: $(BUILD)/tb_htx_ctrl/Vtb_htx_ctrl
 pass_table: $(BUILD)/tb_pass_table/Vtb_pass_table
 	$< +seed=$(SEED) +break=$(BREAK)
 
-$(BUILD)/tb_ingest/Vtb_ingest: tb_ingest.sv $(RTL)/ingest.sv
-	$(VERILATOR) --top-module tb_ingest -Mdir $(BUILD)/tb_ingest -o Vtb_ingest tb_ingest.sv $(RTL)/ingest.sv
+# The clock gate cell is a behavioural model, since the kit's model needs its timing checks.
+$(BUILD)/tb_ingest/Vtb_ingest: tb_ingest.sv icg_model.sv $(RTL)/ingest.sv $(RTL)/clock_gate.sv
+	$(VERILATOR) --top-module tb_ingest -Mdir $(BUILD)/tb_ingest -o Vtb_ingest tb_ingest.sv icg_model.sv \
+	    $(RTL)/clock_gate.sv $(RTL)/ingest.sv
 
 $(BUILD)/tb_assembler/Vtb_assembler: tb_assembler.sv $(RTL)/assembler.sv
 	$(VERILATOR) --top-module tb_assembler -Mdir $(BUILD)/tb_assembler -o Vtb_assembler tb_assembler.sv $(RTL)/assembler.sv
@@ -39,7 +41,7 @@ $(BUILD)/tb_htx_ctrl/Vtb_htx_ctrl: tb_htx_ctrl.sv $(RTL)/htx_ctrl.sv
 # The 128x64 macro model stands in for the kit's empty stub.
 $(BUILD)/tb_pass_table/Vtb_pass_table: tb_pass_table.sv $(RTL)/pass_table.sv
 	$(VERILATOR) --top-module tb_pass_table -Mdir $(BUILD)/tb_pass_table -o Vtb_pass_table tb_pass_table.sv \
-	    $(RTL)/pass_table.sv $(RTL)/sram_128x64.sv tb/models/fakeram7_128x64.sv
+	    $(RTL)/pass_table.sv $(RTL)/sram_128x64.sv $(ROOT)/tb/models/fakeram7_128x64.sv
 
 clean:
 	rm -rf $(BUILD)/tb_ingest $(BUILD)/tb_assembler $(BUILD)/tb_htx_ctrl $(BUILD)/tb_pass_table

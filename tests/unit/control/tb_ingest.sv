@@ -48,6 +48,7 @@ module tb_ingest;
   ) dut (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .rd_valid    (rd_valid),
     .rd_data     (rd_data),
     .rd_ready    (rd_ready),
@@ -772,7 +773,9 @@ module tb_ingest;
       end
     end
 
+    // Released on a falling edge, so that no process races the gated flops at a rising edge
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst = 1'b0;
 
     // Phases of input rate and port readiness

@@ -23,7 +23,7 @@ benches=${*:-tb_async_fifo tb_reset_ctrl tb_axis_rx tb_axis_tx tb_ports}
 
 declare -A sources runs fault_file fault_old fault_new
 
-sources[tb_async_fifo]="rtl/cdc_sync.sv rtl/async_fifo.sv"
+sources[tb_async_fifo]="rtl/cdc_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv $bench_dir/icg_model.sv"
 runs[tb_async_fifo]="+wr_half_ps=555,+rd_half_ps=834 +wr_half_ps=834,+rd_half_ps=555
                      +wr_half_ps=500,+rd_half_ps=1733 +wr_half_ps=1733,+rd_half_ps=501"
 fault_file[tb_async_fifo]=rtl/async_fifo.sv
@@ -48,7 +48,8 @@ fault_file[tb_axis_tx]=rtl/axis_tx.sv
 fault_old[tb_axis_tx]="abort_pending <= 1'b1;"
 fault_new[tb_axis_tx]="abort_pending <= 1'b0;"
 
-sources[tb_ports]="rtl/cdc_sync.sv rtl/reset_sync.sv rtl/reset_ctrl.sv rtl/async_fifo.sv rtl/axis_rx.sv rtl/axis_tx.sv"
+sources[tb_ports]="rtl/cdc_sync.sv rtl/reset_sync.sv rtl/reset_ctrl.sv rtl/clock_gate.sv rtl/async_fifo.sv rtl/axis_rx.sv
+                   rtl/axis_tx.sv $bench_dir/icg_model.sv"
 runs[tb_ports]="+verilator+seed+1 +core_half_ps=1500,+verilator+seed+2 +fabric_half_ps=2000,+verilator+seed+3"
 fault_file[tb_ports]=rtl/reset_ctrl.sv
 fault_old[tb_ports]='ports_open <= ~fabric_dp_rst & ~core_busy_synced;'

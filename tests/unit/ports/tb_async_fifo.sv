@@ -41,7 +41,8 @@ module tb_async_fifo;
     .rd_rst   (rd_rst),
     .rd_valid (rd_valid),
     .rd_data  (rd_data),
-    .rd_ready (rd_ready)
+    .rd_ready (rd_ready),
+    .scan_en  (1'b0)
   );
 
   initial begin

@@ -108,7 +108,8 @@ module tb_ports;
     .rd_rst   (core_fifo_rst),
     .rd_valid (in_rd_valid),
     .rd_data  (in_rd_data),
-    .rd_ready (in_rd_ready)
+    .rd_ready (in_rd_ready),
+    .scan_en  (1'b0)
   );
 
   // One register stage that stalls at random, reset by core_dp_rst
@@ -147,7 +148,8 @@ module tb_ports;
     .rd_rst   (fabric_dp_rst || !ports_open),
     .rd_valid (out_rd_valid),
     .rd_data  (out_rd_data),
-    .rd_ready (out_rd_ready)
+    .rd_ready (out_rd_ready),
+    .scan_en  (1'b0)
   );
 
   axis_tx u_axis_tx (
