@@ -130,7 +130,7 @@ first beat past its expected end arrives, and the rest of it is dropped up to it
 Output records
 ==============
 
-Each code-block packet gives exactly one record, unless a reset discards it (section 6). A record never interleaves
+Each code-block packet gives exactly one record, unless a reset discards it (section 4). A record never interleaves
 with another. The beats of a record are listed below.
 
 ================= ======= ===============================================================================
@@ -210,6 +210,33 @@ After either reset, the subband table must be loaded again before code-block pac
 beat is accepted after the ports reopen is parsed as a new packet, so a code-block packet that the DMA kept presenting
 through a core reset gets an error record (status 0x01) unless the configuration was reloaded first. The rest of a
 packet that was open when the ports closed is dropped up to its last beat, as the table above says.
+
+Reopening latency
+-----------------
+
+The ports open again at a latency that the reset sequence of the specification fixes. It is counted in
+``fabric_clk`` edges from the rise of the later reset input, and the first edge after that rise is edge 1. With the
+clocks at their nominal frequencies, ``s_axis_tready`` is 0 at edges 1 to 9 and is 1 at edge 15 at the latest, so a
+beat presented in the first cycle after the release is accepted at an edge from 10 to 15. Both bounds hold for a
+release of either reset input alone and of both together.
+
+The release passes through the stages of the following table, one after the other.
+
+================================================= ================ ============
+Stage                                             Clock            Edges
+================================================= ================ ============
+core reset synchronizer, then ``core_request``    ``core_clk``     3
+request synchronizer, then ``fabric_dp_rst``      ``fabric_clk``   3
+FIFO reset synchronizer, then ``core_dp_rst``     ``core_clk``     3
+busy synchronizer, then ``ports_open``            ``fabric_clk``   3
+``s_axis_tready`` register, then the transfer     ``fabric_clk``   2
+================================================= ================ ============
+
+The fabric stages take 8 edges. Three ``core_clk`` edges span at least two core periods (2.22 ns), which is longer
+than one fabric period (1.67 ns), so each core stage lets at least one ``fabric_clk`` edge pass before the next fabric
+stage starts. The earliest transfer is therefore at edge 10. The phase between the clocks adds at most two edges, and
+each of the four synchronizers can add one edge of its own clock when its first flop resolves late, which puts the
+latest transfer at edge 15.
 
 Shared resources
 ================

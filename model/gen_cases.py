@@ -859,6 +859,15 @@ def directed_set():
     case_set.config(table_packets())
     tag = 0x0400
 
+    # wrong segmentation symbols first, while every slot is free, so that each lane gives a
+    # status 0x10 record
+    mark_draw = Draw(SEED, 41)
+    for lane in range(4):
+        values = dense_values(mark_draw, 8, 8, "HL", 3, 1.5)
+        style = SEGMARK | (TERMALL if lane % 2 else 0)
+        case_set.block(make_forced(0x04F0 + lane, 13, values, 3, style, 4, wrong_mark=lane % 2,
+                                   label="8x8, SEGMARK 1011, lane %d" % lane))
+
     # every style combination, sizes in turn
     for combination in range(32):
         style = sum(bit for k, bit in enumerate(STYLE_SWITCHES) if combination >> k & 1)
@@ -1061,6 +1070,17 @@ def reject_set():
     case_set.raw(block_packet(sample(15, style=BYPASS)), "0x02 BYPASS")
     case_set.block(empty_block(next(tags), 9, 16, 16, 0, 5, label="zero passes"))
     good()
+    good()
+
+    # burst of short rejects, whose records arrive twice as fast as the output sends them, so
+    # that the bypass queue fills
+    for index in range(32):
+        if index % 4 == 3:
+            case_set.block(empty_block(next(tags), 9, 32, 32, 0, 6, label="burst: zero passes"))
+            continue
+        block = Block(next(tags), 7 if index % 2 else 41, 32, 32, 0, 6, [], b"")
+        status = "0x06 ends on beat 0" if index % 2 else "0x01 subband 41, one beat"
+        case_set.raw(block_packet(block)[:1], "burst: " + status)
     good()
     return case_set
 

@@ -12,6 +12,8 @@ module rizhao_htx_tb;
   localparam logic [65:0] ABORT_BEAT     = {1'b1, 1'b1, 64'd0};
   localparam int          WINDOW_MARGIN  = 8;
   localparam int          CLOSING_EDGES  = 5;
+  localparam int          REOPEN_FIRST   = 10;
+  localparam int          REOPEN_LAST    = 15;
 
   localparam int RESET_NONE    = 0;
   localparam int CORE_INPUT    = 1;
@@ -650,6 +652,35 @@ module rizhao_htx_tb;
   end
 
   // ==========================================================================
+  // Reopening after a reset
+  // ==========================================================================
+  bit reopen_armed = 1'b0;
+  int reopen_edges = 0;
+
+  // edges are counted from the first fabric_clk edge after the later reset input rises
+  always @(posedge fabric_clk) begin
+    if (!failed) begin
+      if (!core_rst_n || !fabric_rst_n) begin
+        reopen_armed = 1'b1;
+        reopen_edges = 0;
+      end else if (reopen_armed) begin
+        reopen_edges++;
+        if (s_axis_tready === 1'b1) begin
+          reopen_armed = 1'b0;
+          $display("s_axis_tready is 1 at the %0d-th fabric_clk edge after the reset release", reopen_edges);
+          if (reopen_edges < REOPEN_FIRST) begin
+            fail($sformatf("s_axis_tready is 1 at the %0d-th fabric_clk edge after the reset release, before the %0d-th",
+                           reopen_edges, REOPEN_FIRST));
+          end
+        end else if (reopen_edges >= REOPEN_LAST) begin
+          reopen_armed = 1'b0;
+          fail($sformatf("s_axis_tready is still 0 at the %0d-th fabric_clk edge after the reset release", reopen_edges));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   function automatic string missing_text();
@@ -722,6 +753,7 @@ module rizhao_htx_tb;
       end
       "stress": begin
         primary_set       = "workload";
+        if (block_limit == 0) block_limit = 144;
         source_gap_chance = 96;
         source_gap_max    = 20;
         sink_low_chance   = 32;
