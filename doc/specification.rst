@@ -56,6 +56,14 @@ Synchronizers (``cdc_sync``), reset synchronizers (``reset_sync`` in ``reset_ctr
 the SRAMs (``sram_256x64``, ``sram_128x64``) sit behind wrappers. The counts measured at synthesis and at placement are
 recorded in ``runs/`` for each run, unit by unit.
 
+The first synthesis of the full RTL came to 116,249 cells, more than twice the planned total (run R01). The lanes
+(about 19,000 cells each) and the encoder (22,400) hold far more state than the plan allowed for. A lane keeps its two
+maps, the boundary rows of every stripe and a queue of column jobs in flops, about 3,950 in all, and the encoder's
+stripe buffers, map copy and refinement stores come to about 2,600 flops. ASAP7 has no flop with an enable, so every
+held bit that is written through a multiplexer costs about three cells. Storage words are therefore written through
+their own clock gates wherever a word is written as a whole (encoder stores, FIFO entries, the subband table, the
+pass length rows and the lane's stripe rows). The required count of about 50,000 is not met and stays open.
+
 Data flow and pipeline
 ======================
 
@@ -116,8 +124,10 @@ of that lane once, one entry per cycle, and skips entries that the lane's signif
 samples as insignificant. It forms quads, their significance, exponents and contexts, and codes the cleanup pass with
 MEL, CxtVLC and U-VLC codes and the MagSgn stream. An entry holds both line pairs of its stripe column, so the encoder
 keeps the lower line pair of the current stripe and the upper line pair of the next one in stripe buffers. Reading
-stripe *s* + 1 then overlaps the coding of line pair 2\ *s* + 1, and a dense 32x32 cleanup encode takes about 256
-cycles plus a fixed overhead.
+stripe *s* + 1 then overlaps the coding of line pair 2\ *s* + 1, and a dense 32x32 cleanup encode takes 296 cycles:
+256 quads, 16 cycles for the first line pair, which needs two entries per quad at one read per cycle, and 24 cycles of
+set-up, read latency, pipeline, flush and termination. Blocks with SigProp and MagRef passes take about 15 cycles
+more, since the last stripe's refinement bits follow its last read.
 
 Where the source stopped after a SigProp or a MagRef pass, the encoder adds an HT SigProp pass and, for MagRef, an HT
 MagRef pass for the last, partial bit-plane, with the cleanup pass at the plane above it. The refinement bits are formed
@@ -146,13 +156,15 @@ is 16.72 um by 21.6 um. All signal pins are on the left edge, on M4. The kit shi
 macro, so the project has its own (``tb/models/fakeram7_128x64.sv``), which is a model and not part of the RTL. The nine
 instances are listed below.
 
-=============================== ==================== ====================================================
-Instance                        Macro                Use
-=============================== ==================== ====================================================
-``g_lane[k].u_lane.u_byte_ram`` ``fakeram_256x64``   two 1 KB slots of coded bytes, then the slot regions
-``g_lane[k].u_lane.u_coef_ram`` ``fakeram_256x64``   one 32x32 block, one stripe column per entry
-``u_pass_table.u_ram``          ``fakeram7_128x64``  eight block contexts of 16 words
-=============================== ==================== ====================================================
+================================================= ==================== ==========================================
+Instance                                          Macro                Use
+================================================= ==================== ==========================================
+``g_lane[k].u_lane.u_byte_buffer.u_byte_ram``     ``fakeram_256x64``   two 1 KB slots of coded bytes, then the
+                                                                       slot regions
+``g_lane[k].u_lane.u_coef_buffer.u_coef_ram``     ``fakeram_256x64``   one 32x32 block, one stripe column per
+                                                                       entry
+``u_pass_table.u_ram``                            ``fakeram7_128x64``  eight block contexts of 16 words
+================================================= ==================== ==========================================
 
 Each SRAM is single-port and sits behind a fixed-priority arbiter. The winning request is registered and drives the
 macro in the next cycle, and the read data is valid in the cycle after that. A read therefore returns two cycles after

@@ -36,12 +36,12 @@ module bitplane_decoder #(
   input  logic        init_done,
   output logic        contexts_reset,
   output logic        first_valid,
-  output logic [4:0]  first_context,
+  output logic [18:0] first_select,
   input  logic        first_ready,
   output logic        candidate0_valid,
-  output logic [4:0]  candidate0_context,
+  output logic [18:0] candidate0_select,
   output logic        candidate1_valid,
-  output logic [4:0]  candidate1_context,
+  output logic [18:0] candidate1_select,
   input  logic        decision_valid,
   input  logic        decision,
   input  logic        mq_idle,
@@ -68,7 +68,6 @@ module bitplane_decoder #(
   localparam logic [1:0] PASS_SIGPROP = 2'd1;
   localparam logic [1:0] PASS_MAGREF  = 2'd2;
 
-  localparam logic [1:0] KIND_NONE       = 2'd0;
   localparam logic [1:0] KIND_JOB        = 2'd1;
   localparam logic [1:0] KIND_STRIPE_END = 2'd2;
   localparam logic [1:0] KIND_PASS_END   = 2'd3;
@@ -86,20 +85,26 @@ module bitplane_decoder #(
   localparam logic [1:0] AT_NEXT    = 2'd1;
   localparam logic [1:0] AT_INJECT  = 2'd2;
 
-  localparam logic [4:0] CONTEXT_RUN     = 5'd17;
-  localparam logic [4:0] CONTEXT_UNIFORM = 5'd18;
+  // Contexts are passed one-hot
+  localparam int          CONTEXTS        = 19;
+  localparam logic [18:0] CONTEXT_RUN     = 19'(1) << 17;
+  localparam logic [18:0] CONTEXT_UNIFORM = 19'(1) << 18;
 
-  // A planned decision: kind, column it belongs to, row, context, sign XOR bit
+  function automatic logic [CONTEXTS-1:0] context_bit(input logic [4:0] number);
+    return CONTEXTS'(1) << number;
+  endfunction
+
+  // Planned decision with its kind, column, row, context and sign XOR bit
   typedef struct packed {
-    logic       valid;
-    logic [2:0] kind;
-    logic [1:0] at;
-    logic [1:0] row;
-    logic [4:0] label;
-    logic       flip;
+    logic        valid;
+    logic [2:0]  kind;
+    logic [1:0]  at;
+    logic [1:0]  row;
+    logic [18:0] label;
+    logic        flip;
   } plan_t;
 
-  localparam plan_t PLAN_NONE = '{valid: 1'b0, kind: STEP_DONE, at: AT_CURRENT, row: 2'd0, label: 5'd0, flip: 1'b0};
+  localparam plan_t PLAN_NONE = '{valid: 1'b0, kind: STEP_DONE, at: AT_CURRENT, row: 2'd0, label: 19'd0, flip: 1'b0};
 
   typedef enum logic [2:0] {
     BLOCK_IDLE,
@@ -172,12 +177,21 @@ module bitplane_decoder #(
   logic        search_stripe_end;
   logic        search_pass_end;
 
-  // Line buffers: row 3 of the stripe above (fixed at the stripe change) and
+  // Line buffers with row 3 of the stripe above (fixed at the stripe change) and
   // row 0 of the stripe below
   logic [31:0] above_sig;
   logic [31:0] above_sign;
   logic [31:0] below_sig;
   logic [31:0] below_sign;
+  logic [31:0] final_sig;
+  logic [31:0] final_sign;
+  logic [31:0] final_base_sig;
+  logic [31:0] final_base_sign;
+  logic [31:0] retire_mask;
+  logic        retire_row3_sig;
+  logic [31:0] below_next_sig;
+  logic [31:0] below_next_sign;
+  logic [31:0] stripe_full;
 
   assign first_pass  = pass_index == 6'd0;
   assign pass_length = length_word[16*pass_index[1:0] +: 12];
@@ -201,12 +215,10 @@ module bitplane_decoder #(
   logic [31:0] top_sig_row;
   logic [31:0] top_sign_row;
   logic [2:0]  any_stripe;
-  logic [2:0]  full_stripe;
   logic [2:0]  top_stripe;
 
   // The encoder reads the map only while the block result is held
   assign any_stripe  = busy ? walk_stripe : map_stripe;
-  assign full_stripe = search_stripe_end ? decoder_stripe : walk_stripe;
   assign map_row     = any_row;
 
   stripe_maps u_stripe_maps (
@@ -227,9 +239,10 @@ module bitplane_decoder #(
     .clear          (start),
     .any_stripe     (any_stripe),
     .any_row        (any_row),
-    .full_stripe    (full_stripe),
+    .full_stripe    (walk_stripe),
     .full_row       (full_row),
     .swept_row      (swept_row),
+    .bottom_stripe  (decoder_stripe),
     .bottom_row     (bottom_sign_row),
     .top_stripe     (top_stripe),
     .top_sig_row    (top_sig_row),
@@ -268,9 +281,24 @@ module bitplane_decoder #(
   logic [7:0]  walk_read_addr;
   logic        walk_read_gnt;
 
+  // The encoder inputs are registered. A pointer one cycle old is behind the
+  // true one, so the rule holds with it.
+  logic       overlap_seen;
+  logic [2:0] pointer_stripe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overlap_seen   <= 1'b0;
+      pointer_stripe <= 3'd0;
+    end else begin
+      overlap_seen   <= overlap_active;
+      pointer_stripe <= enc_pointer[7:5];
+    end
+  end
+
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      row_writable[row] = !overlap_active || (enc_pointer[7:5] > 3'(row));
+      row_writable[row] = !overlap_seen || (pointer_stripe > 3'(row));
     end
   end
 
@@ -287,15 +315,20 @@ module bitplane_decoder #(
     .last_rows_m1      (last_rows_m1),
     .idle              (walker_idle),
     .decoder_stripe    (decoder_stripe),
+    .stripe_change     (search_stripe_end),
     .above_sig         (above_sig),
     .below_sig         (below_sig),
+    .next_above_base   (final_base_sig),
+    .next_above_mask   (retire_mask),
+    .next_above_bit    (retire_row3_sig),
+    .next_below_sig    (below_next_sig),
     .row_writable      (row_writable),
     .candidates        (candidates),
     .walk_stripe       (walk_stripe),
     .walk_map          (any_row),
     .walk_full         (full_row),
     .walk_swept        (swept_row),
-    .full_busy         (search_stripe_end),
+    .stripe_full       (stripe_full),
     .head_kind         (head_kind),
     .head_ready        (head_ready),
     .head_column       (head_column),
@@ -348,20 +381,23 @@ module bitplane_decoder #(
 
   // Decision chain
   logic        chain;
+  logic        stripe_cross;
+  logic [3:0]  cross_row_valid;
   logic        issued_compute;
   plan_t       issued_plan;
   plan_t       plan0;
   plan_t       plan1;
   plan_t       active;
   logic        upper_uniform;
-  logic [3:0]  segmark_bits;
+  logic [2:0]  segmark_bits;
   logic        segmark_started;
 
   logic [3:0]  row_valid;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      row_valid[row] = (decoder_stripe != last_stripe) || (2'(row) <= last_rows_m1);
+      row_valid[row]       = (decoder_stripe != last_stripe) || (2'(row) <= last_rows_m1);
+      cross_row_valid[row] = (decoder_stripe + 3'd1 != last_stripe) || (2'(row) <= last_rows_m1);
     end
   end
 
@@ -435,8 +471,8 @@ module bitplane_decoder #(
   logic        stop;
   logic [1:0]  write_count;
 
-  // A decision without a planned successor stops the chain, and the search
-  // for the next decision runs in that same cycle.
+  // A decision without a planned successor stops the chain, and the first
+  // search attempt for the next decision starts in that same cycle.
   assign selected = issued_compute ? issued_plan : (decision ? plan1 : plan0);
   assign compute  = (decision_valid && selected.valid) || issued_compute;
   assign stop     = decision_valid && !selected.valid && !issued_compute;
@@ -457,8 +493,12 @@ module bitplane_decoder #(
   logic [3:0]  plan_sign;
   logic [3:0]  plan_visited;
   logic        head_adjacent;
+  logic        adjacent_head;
+  logic        adjacent_second;
 
-  assign head_adjacent = column_valid && head_column == column + 5'd1;
+  assign adjacent_head   = column_valid && head_column == column + 5'd1;
+  assign adjacent_second = second_column == head_column + 5'd1;
+  assign head_adjacent   = adjacent_head;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
@@ -508,11 +548,10 @@ module bitplane_decoder #(
     end
   end
 
-  // Next column J1'': the queue entry behind J0', or a column that J0' has
+  // Next column J1'', the queue entry behind J0' or a column that J0' has
   // just made a SigProp candidate
   logic [1:0]  next_kind;
   logic        next_ready;
-  logic [4:0]  next_column_index;
   logic [63:0] next_data;
   logic [3:0]  next_sig;
   logic [3:0]  next_left_sig_queued;
@@ -526,25 +565,51 @@ module bitplane_decoder #(
   logic        next_adjacent;
   logic [3:0]  next_visited;
 
+  // Candidate bit of the column after J0', looked up for the three possible
+  // J0' columns from registered values and then selected
+  logic candidate_after_column;
+  logic candidate_after_head;
+  logic candidate_after_next;
+  logic plan_candidate_after;
+  logic plan_at_edge;
+
+  assign candidate_after_column = (column != 5'd31) && candidates[column + 5'd1];
+  assign candidate_after_head   = (head_column != 5'd31) && candidates[head_column + 5'd1];
+  assign candidate_after_next   = (column < 5'd30) && candidates[column + 5'd2];
+  assign plan_candidate_after   = shift_next ? candidate_after_head
+                                : (shift_inject ? candidate_after_next : candidate_after_column);
+  assign plan_at_edge           = shift_next ? (head_column == width_m1)
+                                : (shift_inject ? (column + 5'd1 == width_m1) : (column == width_m1));
+
   assign right_full = &(plan_right_sig | ~row_valid);
-  assign inject     = (pass_type == PASS_SIGPROP) && plan_valid && (plan_column != width_m1)
-                   && !candidates[plan_column + 5'd1] && (|plan_sig) && !right_full;
+  assign inject     = (pass_type == PASS_SIGPROP) && plan_valid && !plan_at_edge && !plan_candidate_after
+                   && (|plan_sig) && !right_full;
 
   always_comb begin
     if (inject) begin
-      next_kind             = KIND_JOB;
-      next_ready            = 1'b1;
-      next_column_index     = plan_column + 5'd1;
+      next_kind  = KIND_JOB;
+      next_ready = 1'b1;
+    end else if (shift_next) begin
+      next_kind  = second_kind;
+      next_ready = second_ready;
+    end else begin
+      next_kind  = head_kind;
+      next_ready = head_ready;
+    end
+  end
+
+  // A search that passes a stripe end plans the first column of the next
+  // stripe in the same cycle, so its data comes from the entry behind the
+  // marker.
+  always_comb begin
+    if (inject) begin
       next_data             = 64'd0;
       next_sig              = 4'd0;
       next_left_sig_queued  = 4'd0;
       next_left_sign_queued = 4'd0;
       next_right_sig        = 4'd0;
       next_right_sign       = 4'd0;
-    end else if (shift_next) begin
-      next_kind             = second_kind;
-      next_ready            = second_ready;
-      next_column_index     = second_column;
+    end else if (shift_next || stripe_cross) begin
       next_data             = second_data;
       next_sig              = second_sig;
       next_left_sig_queued  = second_left_sig;
@@ -552,9 +617,6 @@ module bitplane_decoder #(
       next_right_sig        = second_right_sig;
       next_right_sign       = second_right_sign;
     end else begin
-      next_kind             = head_kind;
-      next_ready            = head_ready;
-      next_column_index     = head_column;
       next_data             = head_data;
       next_sig              = head_sig;
       next_left_sig_queued  = head_left_sig;
@@ -564,7 +626,9 @@ module bitplane_decoder #(
     end
   end
 
-  assign next_adjacent  = plan_valid && next_column_index == plan_column + 5'd1;
+  // Adjacency of J1'' to J0', decided from registered columns
+  assign next_adjacent   = inject
+                        || (!stripe_cross && (shift_next ? adjacent_second : (shift_inject ? 1'b0 : adjacent_head)));
   assign next_left_sig  = next_adjacent ? plan_sig : next_left_sig_queued;
   assign next_left_sign = next_adjacent ? plan_sign : next_left_sign_queued;
 
@@ -584,71 +648,38 @@ module bitplane_decoder #(
     return padded[6'(index) +: 3];
   endfunction
 
-  logic [2:0] plan_above_sig;
-  logic       plan_above_sign;
-  logic [2:0] plan_below_sig;
-  logic       plan_below_sign;
-  logic [2:0] next_above_sig;
-  logic [2:0] next_below_sig;
+  // Taps are formed for the registered head and second columns and kept with
+  // J0, so that no tap multiplexer follows the column choice. The column after
+  // an injection has no significant sample above or below.
+  typedef struct packed {
+    logic [2:0] above_sig;
+    logic       above_sign;
+    logic [2:0] below_sig;
+    logic       below_sign;
+  } taps_t;
 
-  assign plan_above_sig  = row_taps(above_sig, plan_column);
-  assign plan_above_sign = above_sign[plan_column];
-  assign plan_below_sig  = row_taps(below_sig, plan_column);
-  assign plan_below_sign = below_sign[plan_column];
-  assign next_above_sig  = row_taps(above_sig, next_column_index);
-  assign next_below_sig  = row_taps(below_sig, next_column_index);
+  taps_t head_taps;
+  taps_t second_taps;
+  taps_t column_taps;
+  taps_t plan_taps;
+  taps_t next_taps;
+  taps_t cross_taps;
 
-  // ==========================================================================
-  // Contexts
-  // ==========================================================================
+  assign head_taps   = '{above_sig: row_taps(above_sig, head_column), above_sign: above_sign[head_column],
+                         below_sig: row_taps(below_sig, head_column), below_sign: below_sign[head_column]};
+  assign second_taps = '{above_sig: row_taps(above_sig, second_column), above_sign: above_sign[second_column],
+                         below_sig: row_taps(below_sig, second_column), below_sign: below_sign[second_column]};
+  assign plan_taps   = shift_next ? head_taps : (shift_inject ? taps_t'(0) : column_taps);
+  // Across a stripe end the rows above and below are those the line buffers
+  // take at that end.
+  assign cross_taps  = '{above_sig: row_taps(final_sig, second_column), above_sign: final_sign[second_column],
+                         below_sig: row_taps(below_next_sig, second_column),
+                         below_sign: below_next_sign[second_column]};
+  assign next_taps   = inject ? taps_t'(0)
+                     : (stripe_cross ? cross_taps : (shift_next ? second_taps : head_taps));
 
-  logic [3:0][3:0] plan_zero;
-  logic [3:0][2:0] plan_sign_context;
-  logic [3:0]      plan_flip;
-  logic [3:0]      plan_any;
-  logic [3:0][3:0] next_zero;
-  logic [3:0][2:0] next_sign_context;
-  logic [3:0]      next_flip;
-  logic [3:0]      next_any;
-
-  context_logic u_plan_context (
-    .orientation   (orientation),
-    .own_sig       (plan_sig),
-    .own_sign      (plan_sign),
-    .left_sig      (plan_left_sig),
-    .left_sign     (plan_left_sign),
-    .right_sig     (plan_right_sig),
-    .right_sign    (plan_right_sign),
-    .above_sig     (plan_above_sig),
-    .above_sign    (plan_above_sign),
-    .below_sig     (plan_below_sig),
-    .below_sign    (plan_below_sign),
-    .zero_context  (plan_zero),
-    .sign_context  (plan_sign_context),
-    .sign_flip     (plan_flip),
-    .neighbour_any (plan_any)
-  );
-
-  context_logic u_next_context (
-    .orientation   (orientation),
-    .own_sig       (next_sig),
-    .own_sign      (4'd0),
-    .left_sig      (next_left_sig),
-    .left_sign     (next_left_sign),
-    .right_sig     (next_right_sig),
-    .right_sign    (next_right_sign),
-    .above_sig     (next_above_sig),
-    .above_sign    (1'b0),
-    .below_sig     (next_below_sig),
-    .below_sign    (1'b0),
-    .zero_context  (next_zero),
-    .sign_context  (next_sign_context),
-    .sign_flip     (next_flip),
-    .neighbour_any (next_any)
-  );
-
-  // Refinement state from the magnitude: refined before unless the only
-  // magnitude bit above the current plane is the one just above it.
+  // A sample was refined before unless the only magnitude bit above the
+  // current plane is the one just above it.
   logic [11:0] above_plane;
   logic [11:0] next_plane;
   logic [11:0] above_next_plane;
@@ -663,12 +694,10 @@ module bitplane_decoder #(
     return {(|(magnitude & just_above)) && !(|(magnitude & higher)), |(magnitude & above)};
   endfunction
 
-  logic [3:0]      plan_refinable;
-  logic [3:0]      plan_first_refine;
-  logic [3:0]      next_refinable;
-  logic [3:0]      next_first_refine;
-  logic [3:0][4:0] plan_refine_context;
-  logic [3:0][4:0] next_refine_context;
+  logic [3:0] plan_refinable;
+  logic [3:0] plan_first_refine;
+  logic [3:0] next_refinable;
+  logic [3:0] next_first_refine;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
@@ -676,45 +705,17 @@ module bitplane_decoder #(
                                                                    next_plane, above_next_plane);
       {next_first_refine[row], next_refinable[row]} = refine_state(next_data[16*row+3 +: 12], above_plane,
                                                                    next_plane, above_next_plane);
-      plan_refine_context[row] = plan_first_refine[row] ? (5'd14 + 5'(plan_any[row])) : 5'd16;
-      next_refine_context[row] = next_first_refine[row] ? (5'd14 + 5'(next_any[row])) : 5'd16;
     end
   end
 
   // ==========================================================================
-  // Planner stage 1: coded rows and contexts of J0' and J1''
+  // Planner stage 1
   // ==========================================================================
 
-  logic [3:0] plan_coded;
-  logic [3:0] next_coded;
-  logic       next_run;
   logic [3:0] later_rows;
   logic       next_job;
   logic       next_empty;
   logic       segmark_due;
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      case (pass_type)
-        PASS_SIGPROP: begin
-          plan_coded[row] = row_valid[row] && !plan_sig[row] && plan_any[row];
-          next_coded[row] = row_valid[row] && !next_sig[row] && next_any[row];
-        end
-        PASS_MAGREF: begin
-          plan_coded[row] = row_valid[row] && plan_refinable[row];
-          next_coded[row] = row_valid[row] && next_refinable[row];
-        end
-        default: begin
-          plan_coded[row] = row_valid[row] && !plan_sig[row] && !plan_visited[row];
-          next_coded[row] = row_valid[row] && !next_sig[row] && !next_visited[row];
-        end
-      endcase
-    end
-  end
-
-  // Run mode needs a full-height column, every sample uncoded and insignificant
-  // and no significant neighbour.
-  assign next_run = (pass_type == PASS_CLEANUP) && (&row_valid) && (&next_coded) && !(|next_any);
 
   // rows after the planning row (none in search)
   always_comb begin
@@ -738,35 +739,48 @@ module bitplane_decoder #(
     end
   end
 
-  assign next_job   = (next_kind == KIND_JOB) && next_ready;
-  assign next_empty = (head_kind == KIND_JOB) && head_ready && (pass_type != PASS_SIGPROP) && !(|head_rows);
+  assign next_job    = (next_kind == KIND_JOB) && next_ready;
+  assign next_empty  = (head_kind == KIND_JOB) && head_ready && (pass_type != PASS_SIGPROP) && !(|head_rows);
   assign segmark_due = (pass_type == PASS_CLEANUP) && style_segmark && !segmark_started;
 
   // Moving to the next column retires the current one, so it waits for room
   // in the write queue.
   assign write_space = 2'(write_count) + 2'(shift_next || shift_inject) <= 2'd1;
 
-  // The plans are assembled in the next cycle, while the MQ decoder forms the
-  // pending decision, which selects between them only at the end of its
-  // second stage.
+  // Contexts and plans are formed in the next cycle, while the MQ decoder
+  // forms the pending decision, which selects between the plans only at the
+  // end of its second stage.
   typedef struct packed {
-    logic            compute;
-    logic            attempt;
-    logic [2:0]      kind;
-    logic [1:0]      row;
-    logic            upper;
-    logic [3:0]      later;
-    logic [3:0][3:0] zero;
-    logic [3:0][2:0] sign;
-    logic [3:0]      flip;
-    logic [3:0][4:0] refine;
-    logic            next_usable;
-    logic            next_inject;
-    logic            next_run;
-    logic [3:0]      next_coded;
-    logic [3:0][3:0] next_zero;
-    logic [3:0][4:0] next_refine;
-    logic            segment_mark;
+    logic       compute;
+    logic       attempt;
+    logic [2:0] kind;
+    logic [1:0] row;
+    logic       upper;
+    logic [3:0] later;
+    logic [3:0] sig;
+    logic [3:0] sign;
+    logic [3:0] visited;
+    logic [3:0] left_sig;
+    logic [3:0] left_sign;
+    logic [3:0] right_sig;
+    logic [3:0] right_sign;
+    taps_t      taps;
+    logic [3:0] refinable;
+    logic [3:0] first_refine;
+    logic       next_usable;
+    logic       next_inject;
+    logic [3:0] next_sig;
+    logic [3:0] next_visited;
+    logic [3:0] next_left_sig;
+    logic [3:0] next_left_sign;
+    logic [3:0] next_right_sig;
+    logic [3:0] next_right_sign;
+    taps_t      next_taps;
+    logic [3:0] next_refinable;
+    logic [3:0] next_first_refine;
+    logic       segment_mark;
+    logic [1:0] pass_type;
+    logic [3:0] row_valid;
   } staged_t;
 
   staged_t staged;
@@ -778,30 +792,129 @@ module bitplane_decoder #(
       staged.attempt <= 1'b0;
     end else begin
       staged.compute <= compute;
-      staged.attempt <= search && !search_issue && !queue_pop;
+      staged.attempt <= search && !search_issue && (!queue_pop || stripe_cross);
     end
   end
 
   always_ff @(posedge clk) begin
-    staged.kind         <= selected.kind;
-    staged.row          <= selected.row;
-    staged.upper        <= decision;
-    staged.later        <= plan_coded & later_rows;
-    staged.zero         <= plan_zero;
-    staged.sign         <= plan_sign_context;
-    staged.flip         <= plan_flip;
-    staged.refine       <= plan_refine_context;
-    staged.next_usable  <= next_job && write_space;
-    staged.next_inject  <= inject;
-    staged.next_run     <= next_run;
-    staged.next_coded   <= next_coded;
-    staged.next_zero    <= next_zero;
-    staged.next_refine  <= next_refine_context;
-    staged.segment_mark <= next_kind == KIND_PASS_END && next_ready && segmark_due;
+    staged.kind              <= selected.kind;
+    staged.row               <= selected.row;
+    staged.upper             <= decision;
+    staged.later             <= later_rows;
+    staged.sig               <= plan_sig;
+    staged.sign              <= plan_sign;
+    staged.visited           <= plan_visited;
+    staged.left_sig          <= plan_left_sig;
+    staged.left_sign         <= plan_left_sign;
+    staged.right_sig         <= plan_right_sig;
+    staged.right_sign        <= plan_right_sign;
+    staged.taps              <= plan_taps;
+    staged.refinable         <= plan_refinable;
+    staged.first_refine      <= plan_first_refine;
+    staged.next_usable       <= (next_job || stripe_cross) && write_space;
+    staged.next_inject       <= inject;
+    staged.next_sig          <= next_sig;
+    staged.next_visited      <= next_visited;
+    staged.next_left_sig     <= next_left_sig;
+    staged.next_left_sign    <= next_left_sign;
+    staged.next_right_sig    <= next_right_sig;
+    staged.next_right_sign   <= next_right_sign;
+    staged.next_taps         <= next_taps;
+    staged.next_refinable    <= next_refinable;
+    staged.next_first_refine <= next_first_refine;
+    staged.segment_mark      <= next_kind == KIND_PASS_END && next_ready && segmark_due;
+    staged.pass_type         <= pass_type;
+    staged.row_valid         <= stripe_cross ? cross_row_valid : row_valid;
   end
 
   // ==========================================================================
-  // Planner stage 2: plans for both values of the pending decision
+  // Planner stage 2 contexts
+  // ==========================================================================
+
+  logic [3:0][3:0] plan_zero;
+  logic [3:0][2:0] plan_sign_context;
+  logic [3:0]      plan_flip;
+  logic [3:0]      plan_any;
+  logic [3:0][3:0] next_zero;
+  logic [3:0][2:0] next_sign_context;
+  logic [3:0]      next_flip;
+  logic [3:0]      next_any;
+
+  context_logic u_plan_context (
+    .orientation   (orientation),
+    .own_sig       (staged.sig),
+    .own_sign      (staged.sign),
+    .left_sig      (staged.left_sig),
+    .left_sign     (staged.left_sign),
+    .right_sig     (staged.right_sig),
+    .right_sign    (staged.right_sign),
+    .above_sig     (staged.taps.above_sig),
+    .above_sign    (staged.taps.above_sign),
+    .below_sig     (staged.taps.below_sig),
+    .below_sign    (staged.taps.below_sign),
+    .zero_context  (plan_zero),
+    .sign_context  (plan_sign_context),
+    .sign_flip     (plan_flip),
+    .neighbour_any (plan_any)
+  );
+
+  context_logic u_next_context (
+    .orientation   (orientation),
+    .own_sig       (staged.next_sig),
+    .own_sign      (4'd0),
+    .left_sig      (staged.next_left_sig),
+    .left_sign     (staged.next_left_sign),
+    .right_sig     (staged.next_right_sig),
+    .right_sign    (staged.next_right_sign),
+    .above_sig     (staged.next_taps.above_sig),
+    .above_sign    (1'b0),
+    .below_sig     (staged.next_taps.below_sig),
+    .below_sign    (1'b0),
+    .zero_context  (next_zero),
+    .sign_context  (next_sign_context),
+    .sign_flip     (next_flip),
+    .neighbour_any (next_any)
+  );
+
+  logic [3:0]      plan_coded;
+  logic [3:0]      next_coded;
+  logic            next_run;
+  logic [3:0][18:0] plan_refine_context;
+  logic [3:0][18:0] next_refine_context;
+  logic [3:0][18:0] plan_zero_context;
+  logic [3:0][18:0] next_zero_context;
+  logic [3:0][18:0] plan_sign_select;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      plan_refine_context[row] = context_bit(staged.first_refine[row] ? (5'd14 + 5'(plan_any[row])) : 5'd16);
+      next_refine_context[row] = context_bit(staged.next_first_refine[row] ? (5'd14 + 5'(next_any[row])) : 5'd16);
+      plan_zero_context[row]   = context_bit(5'(plan_zero[row]));
+      next_zero_context[row]   = context_bit(5'(next_zero[row]));
+      plan_sign_select[row]    = context_bit(5'd9 + 5'(plan_sign_context[row]));
+      case (staged.pass_type)
+        PASS_SIGPROP: begin
+          plan_coded[row] = staged.row_valid[row] && !staged.sig[row] && plan_any[row];
+          next_coded[row] = staged.row_valid[row] && !staged.next_sig[row] && next_any[row];
+        end
+        PASS_MAGREF: begin
+          plan_coded[row] = staged.row_valid[row] && staged.refinable[row];
+          next_coded[row] = staged.row_valid[row] && staged.next_refinable[row];
+        end
+        default: begin
+          plan_coded[row] = staged.row_valid[row] && !staged.sig[row] && !staged.visited[row];
+          next_coded[row] = staged.row_valid[row] && !staged.next_sig[row] && !staged.next_visited[row];
+        end
+      endcase
+    end
+  end
+
+  // Run mode needs a full-height column, every sample uncoded and insignificant
+  // and no significant neighbour.
+  assign next_run = (staged.pass_type == PASS_CLEANUP) && (&staged.row_valid) && (&next_coded) && !(|next_any);
+
+  // ==========================================================================
+  // Planner stage 2 plans
   // ==========================================================================
 
   plan_t after_plan;
@@ -811,7 +924,7 @@ module bitplane_decoder #(
   plan_t new_plan1;
 
   function automatic plan_t row_step(input logic [1:0] at, input logic [1:0] row, input logic [1:0] kind_pass,
-                                     input logic [3:0][3:0] zero, input logic [3:0][4:0] refine);
+                                     input logic [3:0][18:0] zero, input logic [3:0][18:0] refine);
     plan_t step;
     step       = PLAN_NONE;
     step.valid = 1'b1;
@@ -822,19 +935,19 @@ module bitplane_decoder #(
       step.label = refine[row];
     end else begin
       step.kind  = STEP_ZC;
-      step.label = 5'(zero[row]);
+      step.label = zero[row];
     end
     return step;
   endfunction
 
-  function automatic plan_t sign_step(input logic [1:0] row, input logic [3:0][2:0] sign_label,
+  function automatic plan_t sign_step(input logic [1:0] row, input logic [3:0][18:0] sign_label,
                                       input logic [3:0] flip);
     plan_t step;
     step       = PLAN_NONE;
     step.valid = 1'b1;
     step.kind  = STEP_SC;
     step.row   = row;
-    step.label = 5'd9 + 5'(sign_label[row]);
+    step.label = sign_label[row];
     step.flip  = flip[row];
     return step;
   endfunction
@@ -865,13 +978,13 @@ module bitplane_decoder #(
   // First decision of the next column
   always_comb begin
     next_plan = PLAN_NONE;
-    if (staged.next_run) begin
+    if (next_run) begin
       next_plan.valid = 1'b1;
       next_plan.kind  = STEP_RL;
       next_plan.label = CONTEXT_RUN;
-    end else if (|staged.next_coded) begin
-      next_plan = row_step(AT_NEXT, first_row(staged.next_coded), pass_type, staged.next_zero,
-                           staged.next_refine);
+    end else if (|next_coded) begin
+      next_plan = row_step(AT_NEXT, first_row(next_coded), staged.pass_type, next_zero_context,
+                           next_refine_context);
     end
     next_plan.at    = staged.next_inject ? AT_INJECT : AT_NEXT;
     next_plan.valid = next_plan.valid && staged.next_usable;
@@ -888,8 +1001,9 @@ module bitplane_decoder #(
   end
 
   always_comb begin
-    if (|staged.later) begin
-      after_plan = row_step(AT_CURRENT, first_row(staged.later), pass_type, staged.zero, staged.refine);
+    if (|(plan_coded & staged.later)) begin
+      after_plan = row_step(AT_CURRENT, first_row(plan_coded & staged.later), staged.pass_type,
+                            plan_zero_context, plan_refine_context);
     end else begin
       after_plan = column_plan;
     end
@@ -899,7 +1013,7 @@ module bitplane_decoder #(
     case (staged.kind)
       STEP_ZC: begin
         new_plan0 = after_plan;
-        new_plan1 = sign_step(staged.row, staged.sign, staged.flip);
+        new_plan1 = sign_step(staged.row, plan_sign_select, plan_flip);
       end
       STEP_SC, STEP_MR: begin
         new_plan0 = after_plan;
@@ -914,8 +1028,8 @@ module bitplane_decoder #(
         new_plan1 = uniform_step(STEP_UNI2, 2'd0);
       end
       STEP_UNI2: begin
-        new_plan0 = sign_step({staged.upper, 1'b0}, staged.sign, staged.flip);
-        new_plan1 = sign_step({staged.upper, 1'b1}, staged.sign, staged.flip);
+        new_plan0 = sign_step({staged.upper, 1'b0}, plan_sign_select, plan_flip);
+        new_plan1 = sign_step({staged.upper, 1'b1}, plan_sign_select, plan_flip);
       end
       STEP_SEG: begin
         new_plan0 = (staged.row == 2'd3) ? PLAN_NONE : uniform_step(STEP_SEG, staged.row + 2'd1);
@@ -932,14 +1046,14 @@ module bitplane_decoder #(
   // Search when the chain has stopped
   // ==========================================================================
 
-  // A search attempt is judged in the cycle after its stage 1, and only while
-  // the queue view it saw is still current.
+  // A search attempt is judged in the cycle after its stage 1. An attempt
+  // made in a cycle that pops the queue is dropped.
   logic attempt_ready;
 
   assign attempt_ready = staged.attempt && !chain && !issued_compute;
 
   assign first_valid   = attempt_ready && column_plan.valid;
-  assign first_context = column_plan.label;
+  assign first_select  = column_plan.label;
   assign search_issue  = first_valid && first_ready;
 
   // An empty column is dropped without retiring the current one, which
@@ -953,6 +1067,8 @@ module bitplane_decoder #(
                           && head_clear && (!column_valid || write_count != 2'd2);
 
   assign queue_pop = shift_next || search_skip || search_stripe_end || search_pass_end;
+
+  assign stripe_cross = search_stripe_end && second_kind == KIND_JOB && second_ready;
 
   // ==========================================================================
   // Retirement
@@ -1049,14 +1165,14 @@ module bitplane_decoder #(
   end
 
   assign candidate0_valid   = staged.compute ? new_plan0.valid : plan0.valid;
-  assign candidate0_context = staged.compute ? new_plan0.label : plan0.label;
+  assign candidate0_select  = staged.compute ? new_plan0.label : plan0.label;
   assign candidate1_valid   = staged.compute ? new_plan1.valid : plan1.valid;
-  assign candidate1_context = staged.compute ? new_plan1.label : plan1.label;
+  assign candidate1_select  = staged.compute ? new_plan1.label : plan1.label;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       upper_uniform   <= 1'b0;
-      segmark_bits    <= 4'd0;
+      segmark_bits    <= 3'd0;
       segmark_started <= 1'b0;
       segmark_error   <= 1'b0;
     end else begin
@@ -1064,7 +1180,7 @@ module bitplane_decoder #(
         upper_uniform <= decision;
       end
       if (apply && active.kind == STEP_SEG) begin
-        segmark_bits <= {segmark_bits[2:0], decision};
+        segmark_bits <= {segmark_bits[1:0], decision};
         if (active.row == 2'd3 && {segmark_bits[2:0], decision} != 4'b1010) begin
           segmark_error <= 1'b1;
         end
@@ -1104,6 +1220,7 @@ module bitplane_decoder #(
       column_left_sign  <= plan_left_sign;
       column_right_sig  <= plan_right_sig;
       column_right_sign <= plan_right_sign;
+      column_taps       <= plan_taps;
       column_dirty      <= (shift_next || shift_inject) ? 1'b0 : effect_dirty;
     end else if (apply) begin
       column_data  <= effect_data;
@@ -1112,29 +1229,35 @@ module bitplane_decoder #(
     end
   end
 
-  // Row 3 of the stripe above: retired and dropped columns give their own
-  // value. A skipped column is empty or full, and its signs come from the
-  // bottom-row sign map, which this row updates at every stripe end.
+  // Row 3 of the stripe above. Retired and dropped columns give their own
+  // value, and the signs of skipped ones come from the bottom-row sign map,
+  // which this row updates at every stripe end. A column skipped by SigProp is
+  // empty or full. A column skipped by MagRef is empty. A column skipped by
+  // cleanup is full or had every insignificant sample visited by the SigProp
+  // pass, so every sample next to its row 3 that could be significant was
+  // visited too and is not coded by the cleanup pass, so its row 3 may read 0.
   logic        dropped;
-  logic [31:0] final_sig;
-  logic [31:0] final_sign;
 
   assign dropped = queue_drop;
 
+  // The row without the retiring column is formed from registers alone, for
+  // the walker's stripe load.
   always_comb begin
     for (int index = 0; index < 32; index++) begin
-      if (retire && column == 5'(index)) begin
-        final_sig[index]  = effect_sig[3];
-        final_sign[index] = effect_data[63];
-      end else if (current_valid[index]) begin
-        final_sig[index]  = current_sig[index];
-        final_sign[index] = current_sign[index];
+      if (current_valid[index]) begin
+        final_base_sig[index]  = current_sig[index];
+        final_base_sign[index] = current_sign[index];
       end else begin
-        final_sig[index]  = full_row[index];
-        final_sign[index] = bottom_sign_row[index];
+        final_base_sig[index]  = (pass_type == PASS_SIGPROP) && stripe_full[index];
+        final_base_sign[index] = bottom_sign_row[index];
       end
+      retire_mask[index] = column_valid && column == 5'(index);
+      final_sig[index]   = (retire && retire_mask[index]) ? effect_sig[3] : final_base_sig[index];
+      final_sign[index]  = (retire && retire_mask[index]) ? effect_data[63] : final_base_sign[index];
     end
   end
+
+  assign retire_row3_sig = effect_sig[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1176,8 +1299,8 @@ module bitplane_decoder #(
     end
   end
 
-  // Row 0 of the stripe below, from the top-row maps; never in the first pass
-  // and never with vertically causal contexts.
+  // Row 0 of the stripe below, from the top-row maps. It stays 0 in the first
+  // pass and with vertically causal contexts.
   logic [2:0]  below_stripe;
   logic        below_exists;
   logic [31:0] width_mask;
@@ -1187,15 +1310,13 @@ module bitplane_decoder #(
   assign top_stripe   = below_stripe;
   assign width_mask   = 32'hFFFF_FFFF >> (5'd31 - width_m1);
 
+  assign below_next_sig  = (below_exists && !style_vcausal && !first_pass) ? (top_sig_row & width_mask) : 32'd0;
+  assign below_next_sign = (below_exists && !style_vcausal && !first_pass) ? (top_sign_row & width_mask) : 32'd0;
+
   always_ff @(posedge clk) begin
     if (pass_setup || search_stripe_end) begin
-      if (below_exists && !style_vcausal && !first_pass) begin
-        below_sig  <= top_sig_row & width_mask;
-        below_sign <= top_sign_row & width_mask;
-      end else begin
-        below_sig  <= 32'd0;
-        below_sign <= 32'd0;
-      end
+      below_sig  <= below_next_sig;
+      below_sign <= below_next_sign;
     end
   end
 
@@ -1221,16 +1342,19 @@ module bitplane_decoder #(
                                                        : {context_index, 4'd1 + 4'(pass_index[5:2])};
   assign pt_rd_req     = (block_state == BLOCK_HEADER || block_state == BLOCK_LENGTHS) && !header_issued;
 
-  assign pass_ready = walker_idle && write_count == 2'd0 && mq_idle && (first_pass || !overlap_active);
+  assign pass_ready = walker_idle && write_count == 2'd0 && mq_idle && (first_pass || !overlap_seen);
   assign pass_setup = (block_state == BLOCK_PASS) && pass_ready;
 
+  // The MQ initialization request is a register. It is set as the segment
+  // starts and always cleared before the next one, which keeps the pass
+  // control logic out of the decoder's code update path.
   assign walker_start   = pass_setup;
   assign segment_start  = pass_setup && (first_pass || style_termall);
   assign segment_base   = two_slots ? 8'd0 : {slot, 7'd0};
   assign segment_offset = next_offset;
   assign segment_length = style_termall ? pass_length : total_bytes;
   assign contexts_reset = pass_setup && (first_pass || style_reset);
-  assign init_valid     = init_pending && !segment_start;
+  assign init_valid     = init_pending;
   assign busy           = block_state != BLOCK_IDLE;
 
   always_ff @(posedge clk) begin

@@ -17,10 +17,16 @@ module column_scheduler (
   input  logic [1:0]        last_rows_m1,
   output logic              idle,
 
-  // Decoder progress and neighbour rows of the decoder stripe
+  // Decoder progress and neighbour rows of the decoder stripe, or of the next
+  // stripe in the cycle in which the decoder moves to it
   input  logic [2:0]        decoder_stripe,
+  input  logic              stripe_change,
   input  logic [31:0]       above_sig,
   input  logic [31:0]       below_sig,
+  input  logic [31:0]       next_above_base,
+  input  logic [31:0]       next_above_mask,
+  input  logic              next_above_bit,
+  input  logic [31:0]       next_below_sig,
   input  logic [7:0]        row_writable,
   output logic [31:0]       candidates,
 
@@ -29,7 +35,7 @@ module column_scheduler (
   input  logic [31:0]       walk_map,
   input  logic [31:0]       walk_full,
   input  logic [31:0]       walk_swept,
-  input  logic              full_busy,
+  output logic [31:0]       stripe_full,
 
   // First two visible queue entries (J1 and J2)
   output logic [1:0]        head_kind,
@@ -78,7 +84,6 @@ module column_scheduler (
   typedef enum logic [1:0] {
     WALK_IDLE,
     WALK_WAIT,
-    WALK_LOAD,
     WALK_SCAN
   } walk_state_t;
 
@@ -119,10 +124,10 @@ module column_scheduler (
   end
 
   // Jobs with nothing left to code (MagRef or cleanup columns whose samples
-  // were all coded earlier in the bit-plane) are passed over: the view shows
+  // were all coded earlier in the bit-plane) are passed over. The view shows
   // the first two entries that are not such jobs, looking at most one entry
   // ahead each time.
-  logic [2:0]      slot_empty;
+  logic [1:0]      slot_empty;
   logic [2:0][2:0] offset_slot;
   logic            skip_first;
   logic            skip_second;
@@ -151,8 +156,10 @@ module column_scheduler (
   always_comb begin
     for (int offset = 0; offset < 3; offset++) begin
       offset_slot[offset] = advance(head, 3'(offset));
-      slot_empty[offset]  = (used > 3'(offset)) && slot_ready[offset_slot[offset]]
-                         && slot_kind[offset_slot[offset]] == KIND_JOB && !slot_coded[offset_slot[offset]];
+    end
+    for (int offset = 0; offset < 2; offset++) begin
+      slot_empty[offset] = (used > 3'(offset)) && slot_ready[offset_slot[offset]]
+                        && slot_kind[offset_slot[offset]] == KIND_JOB && !slot_coded[offset_slot[offset]];
     end
   end
 
@@ -239,7 +246,7 @@ module column_scheduler (
 
   // The view is registered to keep the slot selection out of the decoder's
   // planning path, so it lags the slots by one cycle. When the decoder pops
-  // the registered head, the entry after it moves up at once; the second
+  // the registered head, the entry after it moves up at once. The second
   // entry is then unknown for a cycle, which the decoder never needs right
   // after a pop.
   logic shift_view;
@@ -295,8 +302,6 @@ module column_scheduler (
   logic [2:0]  stripe;
   logic [31:0] width_mask;
   logic [31:0] spread_map;
-  logic [31:0] spread_above;
-  logic [31:0] spread_below;
   logic [31:0] load_candidates;
   logic [31:0] load_own_read;
   logic [31:0] load_reads;
@@ -310,8 +315,28 @@ module column_scheduler (
 
   assign width_mask   = 32'hFFFF_FFFF >> (5'd31 - width_m1);
   assign spread_map   = spread(walk_map);
-  assign spread_above = spread(above_sig);
-  assign spread_below = spread(below_sig);
+
+  // Neighbour rows for a SigProp stripe load. In the cycle in which the
+  // decoder leaves a stripe, the row above is the one it has just completed,
+  // whose last column may change with the decision of that same cycle. The
+  // load is formed for both values of that bit and for the rows already
+  // held, and selected last.
+  logic [2:0][31:0] neighbour_rows;
+  logic [2:0][31:0] sigprop_candidates;
+  logic [31:0]      sigprop_load;
+  logic [1:0]       sigprop_choice;
+
+  always_comb begin
+    neighbour_rows[0] = spread(above_sig) | spread(below_sig);
+    neighbour_rows[1] = spread(next_above_base & ~next_above_mask) | spread(next_below_sig);
+    neighbour_rows[2] = spread(next_above_base | next_above_mask) | spread(next_below_sig);
+    for (int version = 0; version < 3; version++) begin
+      sigprop_candidates[version] = width_mask & ~walk_full & (spread_map | neighbour_rows[version]);
+    end
+  end
+
+  assign sigprop_choice = stripe_change ? (next_above_bit ? 2'd2 : 2'd1) : 2'd0;
+  assign sigprop_load   = sigprop_candidates[sigprop_choice];
 
   // A SigProp candidate has at least one sample with a significant neighbour
   // when the stripe starts. Columns that gain one later in the stripe are
@@ -319,7 +344,7 @@ module column_scheduler (
   always_comb begin
     case (pass_type)
       PASS_SIGPROP: begin
-        load_candidates = width_mask & ~walk_full & (spread_map | spread_above | spread_below);
+        load_candidates = sigprop_load;
         load_own_read   = walk_map;
       end
       PASS_MAGREF: begin
@@ -348,7 +373,9 @@ module column_scheduler (
 
   logic [5:0]  cursor;
   logic [31:0] pending_visits;
+  logic [31:0] visit_select;
   logic        visit_found;
+  logic        cursor_taken;
   logic [4:0]  visit;
   logic        visit_read;
   logic        visit_job;
@@ -384,19 +411,33 @@ module column_scheduler (
     end
   end
 
-  assign visit_read      = reads[visit];
-  assign visit_job       = cand[visit];
-  assign visit_left_job  = (visit != 5'd0) && cand[visit - 5'd1];
-  assign visit_right_job = (visit != 5'd31) && cand[visit + 5'd1];
+  // The visit flags come from a one-hot select rather than from the encoded
+  // column, which keeps the index multiplexers off the allocation path.
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int column = 0; column < 32; column++) begin
+      visit_select[column] = pending_visits[column] && !seen;
+      seen                 = seen || pending_visits[column];
+    end
+  end
+
+  assign visit_read      = |(visit_select & reads);
+  assign visit_job       = |(visit_select & cand);
+  assign visit_left_job  = |(visit_select & {cand[30:0], 1'b0});
+  assign visit_right_job = |(visit_select & {1'b0, cand[31:1]});
 
   // A read of column c carries the right neighbour of job c-1, the data of
   // job c and the left neighbour of job c+1, so job c+1 takes its slot then.
-  assign allocate_visit = visit_job && !(last_valid && last_column == visit);
+  // That column is the cursor column after such a step.
+  assign allocate_visit = visit_job && !(cursor_taken && visit_select[cursor[4:0]] && !cursor[5]);
   assign allocate_right = visit_right_job && visit_read;
   assign allocations    = 3'(allocate_visit) + 3'(allocate_right);
   // Room counts only entries already free, so that allocation does not wait
   // on the decoder's pop in the same cycle.
-  assign room           = 3'(SLOTS) - used >= allocations;
+  assign room           = (!allocate_visit && !allocate_right)
+                       || ((allocate_visit ^ allocate_right) && used != 3'(SLOTS))
+                       || (used < 3'(SLOTS - 1));
 
   assign left_job_slot = (last_valid && last_column == visit - 5'd1) ? last_slot : before_slot;
   assign visit_slot    = allocate_visit ? tail : last_slot;
@@ -420,17 +461,21 @@ module column_scheduler (
 
   logic wait_done;
 
-  assign wait_done = (pass_type == PASS_SIGPROP) ? (decoder_stripe == stripe)
+  // A SigProp stripe is loaded once the decoder has finished the stripe above,
+  // in the same cycle as the decoder moves on.
+  assign wait_done = (pass_type == PASS_SIGPROP) ? (decoder_stripe == stripe
+                                                    || (stripe_change && decoder_stripe + 3'd1 == stripe))
                    : (!first_pass || row_writable[stripe]);
 
   assign idle = walk_state == WALK_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_state <= WALK_IDLE;
-      stripe     <= 3'd0;
-      cursor     <= 6'd0;
-      last_valid <= 1'b0;
+      walk_state   <= WALK_IDLE;
+      stripe       <= 3'd0;
+      cursor       <= 6'd0;
+      cursor_taken <= 1'b0;
+      last_valid   <= 1'b0;
     end else begin
       case (walk_state)
         WALK_IDLE: begin
@@ -441,19 +486,16 @@ module column_scheduler (
         end
         WALK_WAIT: begin
           if (wait_done) begin
-            walk_state <= WALK_LOAD;
-          end
-        end
-        WALK_LOAD: begin
-          if (!full_busy) begin
-            walk_state <= WALK_SCAN;
-            cursor     <= 6'd0;
-            last_valid <= 1'b0;
+            walk_state   <= WALK_SCAN;
+            cursor       <= 6'd0;
+            cursor_taken <= 1'b0;
+            last_valid   <= 1'b0;
           end
         end
         default: begin
           if (step) begin
-            cursor <= 6'(visit) + 6'd1;
+            cursor       <= 6'(visit) + 6'd1;
+            cursor_taken <= allocate_right;
             if (allocate_visit || allocate_right) begin
               last_valid  <= 1'b1;
               last_column <= allocate_right ? visit + 5'd1 : visit;
@@ -477,9 +519,15 @@ module column_scheduler (
     if (rst) begin
       cand  <= 32'd0;
       reads <= 32'd0;
-    end else if (walk_state == WALK_LOAD && !full_busy) begin
+    end else if (walk_state == WALK_WAIT && wait_done) begin
       cand  <= load_candidates;
       reads <= load_reads & width_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_WAIT && wait_done) begin
+      stripe_full <= walk_full;
     end
   end
 
@@ -495,8 +543,9 @@ module column_scheduler (
   logic [2:0] route_valid2;
   logic [3:0] response_sig;
   logic [3:0] response_sign;
-  logic [SLOTS-1:0] allocate_here;
-  logic [SLOTS-1:0] allocate_right_here;
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] fill_here;
+  logic [SLOTS-1:0] fill_right_here;
   logic [SLOTS-1:0] own_response;
 
   assign issue       = step && visit_read;
@@ -549,7 +598,7 @@ module column_scheduler (
                             - 2'(read_rvalid && route_valid2[1] && route_stage2[5:3] == 3'(slot))
                             - 2'(read_rvalid && route_valid2[2] && route_stage2[8:6] == 3'(slot));
 
-        // sealing: no later read can route into a job left of the next visit
+        // sealing once no later read can route into the job
         if (walk_state == WALK_SCAN && slot_kind[slot] == KIND_JOB
             && (!visit_found || 6'(slot_column[slot]) + 6'd1 < 6'(visit) || (step && slot_column[slot] < visit))) begin
           slot_sealed[slot] <= 1'b1;
@@ -568,16 +617,26 @@ module column_scheduler (
     end
   end
 
+  // Slot fields are filled whenever the target slot is free, ahead of the
+  // allocation, which keeps the room and read grant checks off their enables.
+  // A free slot receives no read data, so a fill without an allocation is
+  // harmless.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      allocate_here[slot]       = step && allocate_visit && tail == 3'(slot);
-      allocate_right_here[slot] = step && allocate_right && right_slot == 3'(slot);
-      own_response[slot]        = read_rvalid && route_valid2[1] && route_stage2[5:3] == 3'(slot);
+      logic [2:0] offset;
+      offset                = (3'(slot) >= head) ? 3'(slot) - head : 3'(slot) + 3'(SLOTS) - head;
+      slot_free[slot]       = offset >= used;
+      fill_here[slot]       = (walk_state == WALK_SCAN) && visit_found && allocate_visit && tail == 3'(slot)
+                           && slot_free[slot];
+      fill_right_here[slot] = (walk_state == WALK_SCAN) && visit_found && allocate_right
+                           && right_slot == 3'(slot) && slot_free[slot];
+      own_response[slot]    = read_rvalid && route_valid2[1] && route_stage2[5:3] == 3'(slot);
     end
   end
 
   // Slot data words are clocked through their own gates and taken straight
-  // from the read bus; a slot without an own read shows zero data.
+  // from the read bus. A slot without a read of its own column shows zero
+  // data.
   logic [SLOTS-1:0] data_clk;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -602,8 +661,8 @@ module column_scheduler (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (allocate_here[slot] || allocate_right_here[slot] || (marker_step && tail == 3'(slot))) begin
-        slot_column[slot]     <= allocate_right_here[slot] ? visit + 5'd1 : visit;
+      if (fill_here[slot] || fill_right_here[slot] || (marker_step && tail == 3'(slot))) begin
+        slot_column[slot]     <= fill_right_here[slot] ? visit + 5'd1 : visit;
         slot_last[slot]       <= stripe == last_stripe;
         slot_coded[slot]      <= 1'b1;
         slot_loaded[slot]     <= 1'b0;

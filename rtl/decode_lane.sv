@@ -61,6 +61,7 @@ module decode_lane #(
 
   logic        core_clk;
   logic        core_busy;
+  logic        fetch_pending;
   logic        busy_seen;
   logic        result_pending;
   logic        encoder_reading;
@@ -105,7 +106,7 @@ module decode_lane #(
 
   clock_gate u_core_gate (
     .clk         (clk),
-    .enable      (core_busy || start_valid || rst),
+    .enable      (core_busy || fetch_pending || start_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
@@ -122,12 +123,12 @@ module decode_lane #(
   logic        init_done;
   logic        contexts_reset;
   logic        first_valid;
-  logic [4:0]  first_context;
+  logic [18:0] first_select;
   logic        first_ready;
   logic        candidate0_valid;
-  logic [4:0]  candidate0_context;
+  logic [18:0] candidate0_select;
   logic        candidate1_valid;
-  logic [4:0]  candidate1_context;
+  logic [18:0] candidate1_select;
   logic        decision_valid;
   logic        decision;
   logic        mq_idle;
@@ -148,20 +149,23 @@ module decode_lane #(
   mq_decoder u_mq_decoder (
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .segment_start      (segment_start),
     .segment_base       (segment_base),
     .segment_offset     (segment_offset),
     .segment_length     (segment_length),
+    .fetch_active       (core_busy),
+    .fetch_pending      (fetch_pending),
     .init_valid         (init_valid),
     .init_done          (init_done),
     .contexts_reset     (contexts_reset),
     .first_valid        (first_valid),
-    .first_context      (first_context),
+    .first_select       (first_select),
     .first_ready        (first_ready),
     .candidate0_valid   (candidate0_valid),
-    .candidate0_context (candidate0_context),
+    .candidate0_select  (candidate0_select),
     .candidate1_valid   (candidate1_valid),
-    .candidate1_context (candidate1_context),
+    .candidate1_select  (candidate1_select),
     .decision_valid     (decision_valid),
     .decision           (decision),
     .idle               (mq_idle),
@@ -201,12 +205,12 @@ module decode_lane #(
     .init_done          (init_done),
     .contexts_reset     (contexts_reset),
     .first_valid        (first_valid),
-    .first_context      (first_context),
+    .first_select       (first_select),
     .first_ready        (first_ready),
     .candidate0_valid   (candidate0_valid),
-    .candidate0_context (candidate0_context),
+    .candidate0_select  (candidate0_select),
     .candidate1_valid   (candidate1_valid),
-    .candidate1_context (candidate1_context),
+    .candidate1_select  (candidate1_select),
     .decision_valid     (decision_valid),
     .decision           (decision),
     .mq_idle            (mq_idle),

@@ -12,6 +12,7 @@ rtl/pass_table.sv
 rtl/htx_ctrl.sv
 rtl/mq_state_table.sv
 rtl/mq_byte_fetch.sv
+rtl/prefix_adder.sv
 rtl/mq_decoder.sv
 rtl/context_logic.sv
 rtl/stripe_maps.sv

@@ -5,12 +5,15 @@
 module mq_byte_fetch (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Segment control
   input  logic        segment_start,
   input  logic [7:0]  segment_base,
   input  logic [10:0] segment_offset,
   input  logic [11:0] segment_length,
+  input  logic        fetch_active,
+  output logic        fetch_pending,
 
   // Byte buffer read port
   output logic        read_req,
@@ -39,7 +42,7 @@ module mq_byte_fetch (
   logic [63:0] word0;
   logic [63:0] word1;
   logic        word0_valid;
-  logic        word1_valid;
+  logic [1:0]  word_valid;
   logic        previous_ff;
   logic        marker;
   logic [3:0][8:0] queue;
@@ -62,8 +65,12 @@ module mq_byte_fetch (
   // Word fetch
   // ==========================================================================
 
-  assign buffered  = 2'(word0_valid) + 2'(word1_valid);
-  assign read_req  = fetch_enable && (fetch_word <= last_word) && (3'(buffered) + 3'(inflight) < 3'd2);
+  assign buffered  = 2'(word_valid[0]) + 2'(word_valid[1]);
+  // No new read once the block is over, and the reads still in flight hold
+  // the lane clock on, so that no read data is lost to the clock gate.
+  assign read_req      = fetch_active && fetch_enable && (fetch_word <= last_word)
+                      && (3'(buffered) + 3'(inflight) < 3'd2);
+  assign fetch_pending = inflight != 2'd0;
   assign read_addr = base + fetch_word[7:0];
 
   assign accept_data   = read_rvalid && (discard == 2'd0);
@@ -102,71 +109,75 @@ module mq_byte_fetch (
 
   assign word_pop = consume && (position[2:0] == 3'd7);
 
+  // Two words in turn, each clocked through its own gate straight from the
+  // read bus. The read side takes the bytes of word 'current'.
+  logic       current;
+  logic       incoming;
+  logic [1:0] word_clk;
+  logic [1:0] word_load;
+
+  assign word_load = accept_data ? (incoming ? 2'b10 : 2'b01) : 2'b00;
+
   always_ff @(posedge clk) begin
     if (rst || segment_start) begin
-      word0_valid <= 1'b0;
-      word1_valid <= 1'b0;
+      current    <= 1'b0;
+      incoming   <= 1'b0;
+      word_valid <= 2'b00;
     end else begin
-      case ({word_pop, accept_data})
-        2'b01: begin
-          if (!word0_valid) begin
-            word0_valid <= 1'b1;
-          end else begin
-            word1_valid <= 1'b1;
-          end
+      if (accept_data) begin
+        incoming <= !incoming;
+      end
+      if (word_pop) begin
+        current <= !current;
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (word_load[index]) begin
+          word_valid[index] <= 1'b1;
+        end else if (word_pop && current == 1'(index)) begin
+          word_valid[index] <= 1'b0;
         end
-        2'b10: begin
-          word0_valid <= word1_valid;
-          word1_valid <= 1'b0;
-        end
-        2'b11: begin
-          word0_valid <= 1'b1;
-          word1_valid <= word1_valid;
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    case ({word_pop, accept_data})
-      2'b01: begin
-        if (!word0_valid) begin
-          word0 <= read_rdata;
-        end else begin
-          word1 <= read_rdata;
-        end
-      end
-      2'b10: begin
-        word0 <= word1;
-      end
-      2'b11: begin
-        if (word1_valid) begin
-          word0 <= word1;
-          word1 <= read_rdata;
-        end else begin
-          word0 <= read_rdata;
-        end
-      end
-      default: begin
-      end
-    endcase
+  for (genvar index = 0; index < 2; index++) begin : g_word
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[index])
+    );
+
+    logic [63:0] word_bits;
+
+    always_ff @(posedge word_clk[index]) begin
+      word_bits <= read_rdata;
+    end
+
+    if (index == 0) begin : g_first
+      assign word0 = word_bits;
+    end else begin : g_second
+      assign word1 = word_bits;
+    end
   end
+
+  assign word0_valid = word_valid[current];
 
   // ==========================================================================
   // Record generation
   // ==========================================================================
 
   // Bytes past the segment end read as 0xFF. A byte above 0x8F after 0xFF is a
-  // marker: from then on every record is 0xFF and the position stays.
+  // marker, after which every record is 0xFF and the position stays.
   assign in_segment  = 13'(position) < segment_end;
-  assign byte_value  = in_segment ? word0[8*position[2:0] +: 8] : 8'hFF;
+  assign byte_value  = in_segment ? (current ? word1[8*position[2:0] +: 8] : word0[8*position[2:0] +: 8]) : 8'hFF;
   assign byte_ready  = !in_segment || word0_valid;
   assign take_marker = marker || (previous_ff && byte_ready && byte_value > 8'h8F);
 
   assign count_after_pop = count - 3'(record_pop);
-  assign produce         = (count_after_pop < 3'd4) && (marker || byte_ready);
+  // Room is judged on the registered count, so that the word buffer control
+  // does not wait on the decoder's pop
+  assign produce         = (count < 3'd4) && (marker || byte_ready);
   assign consume         = produce && !take_marker && in_segment;
   assign produced        = take_marker ? {8'hFF, 1'b0} : {byte_value, previous_ff};
 

@@ -29,15 +29,17 @@ module stripe_maps (
   input  logic [2:0]  full_stripe,
   output logic [31:0] full_row,
   output logic [31:0] swept_row,
+  input  logic [2:0]  bottom_stripe,
   output logic [31:0] bottom_row,
   input  logic [2:0]  top_stripe,
   output logic [31:0] top_sig_row,
   output logic [31:0] top_sign_row
 );
 
-  // The column maps and top rows only ever set bits during a block, so a stripe row is
-  // updated once per stripe by ORing in the bits set meanwhile. Each row is
-  // clocked through its own gate instead of a hold multiplexer per bit.
+  // The column maps and top rows only ever set bits during a block, so a
+  // stripe row is updated once per stripe by ORing in the bits set meanwhile.
+  // Each row is clocked through its own gate instead of a hold multiplexer
+  // per bit.
   logic [7:0][31:0] any_map;
   logic [7:0][31:0] full_map;
   logic [7:0][31:0] top_sig;
@@ -165,7 +167,7 @@ module stripe_maps (
       any_row      = any_row | (any_map[stripe] & {32{any_stripe == 3'(stripe)}});
       full_row     = full_row | (full_map[stripe] & {32{full_stripe == 3'(stripe)}});
       swept_row    = swept_row | (swept[stripe] & {32{full_stripe == 3'(stripe)}});
-      bottom_row   = bottom_row | (bottom_sign[stripe] & {32{full_stripe == 3'(stripe)}});
+      bottom_row   = bottom_row | (bottom_sign[stripe] & {32{bottom_stripe == 3'(stripe)}});
       top_sig_row  = top_sig_row | (top_sig[stripe] & {32{top_stripe == 3'(stripe)}});
       top_sign_row = top_sign_row | (top_sign[stripe] & {32{top_stripe == 3'(stripe)}});
     end

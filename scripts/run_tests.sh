@@ -7,38 +7,58 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/test_logs
 mkdir -p "$log_dir"
-passed=0
-failed=0
+rm -f "$log_dir"/*.result
 
+# Runs one step, logs it and leaves its verdict in a result file.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" >"$log_dir/$name.result"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
+        {
+            echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+            tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
+        } >"$log_dir/$name.result"
     fi
+    cat "$log_dir/$name.result"
 }
 
-# Reference model and cases
+# ============================================================================
+# Flow through global placement, in the background
+# ============================================================================
+
+# The flow uses four threads and runs beside the sign-off function checks, which use eight.
+(
+    step flow_placed     make place-global
+    step signoff_early   make signoff-early
+    step floorplan_check make floorplan-check
+) &
+flow_pid=$!
+
+# ============================================================================
+# Model, cases, unit benches and sign-off function checks
+# ============================================================================
+
 step model_tests      make model-test
 step openjpeg_check   make model-check
 step cases_check      make cases-check
-
-# Unit benches
 step unit_benches     make unit
-
-# RTL bench and mutants
 step signoff_function make signoff-function
 
-# Flow through global placement, constraints and floorplan targets
-step flow_placed      make place-global
-step signoff_early    make signoff-early
-step floorplan_check  make floorplan-check
+wait "$flow_pid"
 
+# ============================================================================
+# Summary
+# ============================================================================
+
+passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$log_dir"/*.result | wc -l)
+expected=8
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "FAIL summary: $((passed + failed)) of $expected steps left a verdict"
+    failed=$((expected - passed))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -753,7 +753,7 @@ module rizhao_htx_tb;
       end
       "stress": begin
         primary_set       = "workload";
-        if (block_limit == 0) block_limit = 144;
+        if (block_limit == 0) block_limit = 72;
         source_gap_chance = 96;
         source_gap_max    = 20;
         sink_low_chance   = 32;

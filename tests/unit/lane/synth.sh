@@ -26,7 +26,7 @@ for vt in RVT LVT; do
 done
 
 rtl="$root/rtl"
-sources="$rtl/mq_state_table.sv $rtl/mq_byte_fetch.sv $rtl/mq_decoder.sv $rtl/context_logic.sv \
+sources="$rtl/mq_state_table.sv $rtl/mq_byte_fetch.sv $rtl/prefix_adder.sv $rtl/mq_decoder.sv $rtl/context_logic.sv \
   $rtl/stripe_maps.sv $rtl/column_scheduler.sv $rtl/bitplane_decoder.sv $rtl/byte_buffer.sv \
   $rtl/coef_buffer.sv $rtl/sram_256x64.sv $rtl/clock_gate.sv $rtl/decode_lane.sv"
 
@@ -37,6 +37,7 @@ for lib in "${libs[@]}"; do
   read_libs+="read_liberty -lib $lib; "
 done
 
+rm -f "$build/stat.txt" "$build/decode_lane.v"
 yosys -q -l "$build/yosys.log" -p "
   $read_libs
   read_liberty -lib $lib_dir/fakeram_256x64.lib
@@ -50,20 +51,10 @@ yosys -q -l "$build/yosys.log" -p "
   write_verilog -noattr $build/decode_lane.v
 "
 
-cat > "$build/sta.tcl" <<TCL
-foreach lib {${libs[*]} $lib_dir/fakeram_256x64.lib} { read_liberty \$lib }
-read_verilog $build/decode_lane.v
-link_design decode_lane
-create_clock -name core_clk -period 1111 [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_timing_derate -late 1.05
-set_input_delay 300 -clock core_clk [delete_from_list [all_inputs] [get_ports clk]]
-set_output_delay 300 -clock core_clk [all_outputs]
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -fields {fanout}
-report_tns
-report_wns
-TCL
-sta -no_splash -exit "$build/sta.tcl" > "$build/sta.txt" 2>&1 || true
-grep -E "Number of cells|Chip area" "$build/stat.txt" | head -3
-grep -E "^(wns|tns)" "$build/sta.txt" || tail -20 "$build/sta.txt"
+grep -E "Number of cells|Chip area| cells$" "$build/stat.txt" | head -3
+
+# Placed estimate on request (about ten minutes)
+if [ "${TIMING:-0}" = 1 ]; then
+  BUILD_DIR="$build" openroad -no_init -threads 2 -exit "$here/timing.tcl" > "$build/timing.log" 2>&1
+  grep -E "^wns|^tns|Design area" "$build/timing.log"
+fi

@@ -109,7 +109,14 @@ module tb_decode_lane;
   logic [63:0] records [RECORD_WORDS * MAX_BLOCKS];
   int          block_count;
   int          errors;
+  int          current_block;
+  bit          block_failed [MAX_BLOCKS];
   string       blocks_file;
+
+  function automatic void note_error(int block);
+    errors++;
+    block_failed[block] = 1'b1;
+  endfunction
 
   function automatic logic [63:0] word(int block, int index);
     return records[block * RECORD_WORDS + index];
@@ -169,7 +176,7 @@ module tb_decode_lane;
       end
       if (map_row !== expected) begin
         $display("ERROR block %0d: map row %0d is %08h, expected %08h", block, stripe, map_row, expected);
-        errors++;
+        note_error(block);
       end
     end
     @(negedge clk);
@@ -202,13 +209,13 @@ module tb_decode_lane;
           @(negedge clk);
           if (!cb_enc_rvalid) begin
             $display("ERROR block %0d: no encoder read data", block);
-            errors++;
+            note_error(block);
           end
           got = cb_enc_rdata & 64'hFFF8_FFF8_FFF8_FFF8;
           if (got !== expected) begin
             $display("ERROR block %0d: entry stripe %0d column %0d is %016h, expected %016h",
                      block, stripe, column, got, expected);
-            errors++;
+            note_error(block);
           end
         end else begin
           enc_pointer = (entry == 255) ? 8'hFF : 8'(entry + 1);
@@ -225,6 +232,14 @@ module tb_decode_lane;
     reader_busy   = 1'b0;
   endtask
 
+  // An idle lane must not hold the byte buffer port, which would stall ingest
+  always @(posedge clk) begin
+    if (!rst && !dut.core_busy && dut.mq_req) begin
+      $display("ERROR: byte buffer read request from an idle lane");
+      note_error(current_block);
+    end
+  end
+
   // Overlap rule: no lane read of the buffer, and lane writes only behind
   // the encoder pointer, while the previous block is being read
   always @(posedge clk) begin
@@ -232,11 +247,11 @@ module tb_decode_lane;
       if (!dut.u_coef_buffer.lane_we) begin
         $display("ERROR: lane read of entry %02h while the encoder reads the previous block",
                  dut.u_coef_buffer.lane_addr);
-        errors++;
+        note_error(current_block);
       end else if (dut.u_coef_buffer.lane_addr >= enc_pointer) begin
         $display("ERROR: lane write of entry %02h at encoder pointer %02h", dut.u_coef_buffer.lane_addr,
                  enc_pointer);
-        errors++;
+        note_error(current_block);
       end
     end
   end
@@ -304,6 +319,7 @@ module tb_decode_lane;
   longint category_decisions [CATEGORIES];
   int     category_blocks    [CATEGORIES];
   longint total_cycles;
+  int     failed_blocks;
   longint total_decisions;
   string  category_names [CATEGORIES] = '{"dense", "sparse", "edge", "truncated", "mismarked", "directed"};
 
@@ -336,7 +352,7 @@ module tb_decode_lane;
     end
     if (!done_valid) begin
       $display("ERROR block %0d: no done after %0d cycles", block, cycles);
-      errors++;
+      note_error(block);
       $finish;
     end
     decisions = int'(dut.decision_count - decisions_before);
@@ -348,11 +364,11 @@ module tb_decode_lane;
       $display("ERROR block %0d: result %016h type %0d plane %0d status %02h slot %0d, expected %016h %0d %0d %02h %0d",
                block, result_header, result_last_type, result_last_plane, result_status, result_slot,
                word(block, 0), meta[51:50], meta[55:52], meta[63:56], meta[48]);
-      errors++;
+      note_error(block);
     end
     if (decisions != int'(meta[31:0])) begin
       $display("ERROR block %0d: %0d decisions, expected %0d", block, decisions, meta[31:0]);
-      errors++;
+      note_error(block);
     end
     category_cycles[category]    += longint'(cycles);
     category_decisions[category] += longint'(decisions);
@@ -408,6 +424,7 @@ module tb_decode_lane;
 
     load_bytes(0);
     for (int block = 0; block < block_count; block++) begin
+      current_block = block;
       fork
         run_block(block);
         if (block > 0) begin
@@ -436,7 +453,11 @@ module tb_decode_lane;
     end
     $display("FIGURE all        blocks %4d decisions %9d cycles %9d decisions_per_kcycle %0.1f",
              block_count, total_decisions, total_cycles, 1000.0 * total_decisions / total_cycles);
-    $display("%0d passed, %0d failed", (errors == 0) ? block_count : 0, (errors == 0) ? 0 : 1);
+    failed_blocks = 0;
+    for (int block = 0; block < block_count; block++) begin
+      failed_blocks += int'(block_failed[block]);
+    end
+    $display("%0d passed, %0d failed", block_count - failed_blocks, failed_blocks);
     if (errors != 0) begin
       $display("lane: %0d errors", errors);
     end
