@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# settings.tcl - flow settings of rizhao_htx by stage
+# ----------------------------------------------------------------------------
+
+set design        rizhao_htx
+set build_dir     build/flow
+set setup_dir     build/flow/setup
+set threads       4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set synth_delay_ps      1111
+set synth_driver        BUFx2_ASAP7_75t_L
+set synth_load_ff       3.9
+set synth_flop_flavour  LVT
+set synth_logic_flavour LVT
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set sdc_file           flow/sdc/rizhao_htx.sdc
+
+# Inputs that the SDC bounds by set_max_delay alone, with no clock.
+set async_inputs       {core_rst_n fabric_rst_n}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core target in um. The height is rounded down to a multiple of 2.16 um (rows of 0.27 um
+# that also keep the macros' M4 pins on the 0.048 um track pitch) and the width to the site.
+set core_width_target  183.6
+set core_height_target 146.88
+if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
+    lassign $::env(FLOW_CORE) core_width_target core_height_target
+}
+set core_margin        2.16
+set utilization_range  {0.45 0.60}
+set aspect_target      1.25
+set aspect_tolerance   0.02
+
+set macro_halo         1.0
+set channel_width      12.0
+set pin_band_margin    4.0
+set table_offset       40.0
+
+# Macros by instance pattern, row and slot. R0 faces the pins west, MY east, each toward its
+# own lane's logic. A pattern must match exactly one macro.
+set macro_plan {
+    g_lane[0].u_lane.*u_byte_ram.u_macro  north west       MY
+    g_lane[0].u_lane.*u_coef_ram.u_macro  north inner_west R0
+    g_lane[1].u_lane.*u_coef_ram.u_macro  north inner_east MY
+    g_lane[1].u_lane.*u_byte_ram.u_macro  north east       R0
+    g_lane[2].u_lane.*u_byte_ram.u_macro  south west       MY
+    g_lane[2].u_lane.*u_coef_ram.u_macro  south inner_west R0
+    g_lane[3].u_lane.*u_coef_ram.u_macro  south inner_east MY
+    g_lane[3].u_lane.*u_byte_ram.u_macro  south east       R0
+    u_pass_table.u_ram.u_macro            band  table      MY
+}
+
+# Pins by edge and layer, in the order they are placed along the edge.
+set pin_plan {
+    west  M4 {fabric_clk s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tdata[*]}
+    east  M4 {m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready m_axis_tdata[*]}
+    south M5 {core_clk core_rst_n fabric_rst_n scan_en test_mode scan_in[*] scan_out[*]}
+}
+set signal_layers      {M1 M7}
+
+# Lane regions reach this far into the central band, beyond their macros.
+set lane_region_reach  6.0
+
+# Scan enable tree and SI ties, in groups of consecutive flop names.
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_group_size    24
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width         0.018
+set strap_m5_width     0.12
+set strap_m5_pitch     5.4
+set strap_m6_width     0.288
+set strap_m6_pitch     5.4
+set strap_m7_width     0.544
+set mesh_width         1.6
+set mesh_pitch         10.8
+set sram_strap_offset  1.0
+set tap_distance       25
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.60
+set wire_rc_clock       {-layer M5}
+set place_repair_timing 0
+set setup_margin_ps     0
