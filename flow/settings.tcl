@@ -32,8 +32,10 @@ set async_inputs       {core_rst_n fabric_rst_n}
 
 # Core target in um. The height is rounded down to a multiple of 2.16 um (rows of 0.27 um
 # that also keep the macros' M4 pins on the 0.048 um track pitch) and the width to the site.
-set core_width_target  183.6
-set core_height_target 146.88
+# The plan's 183.6 x 146.88 was set again from the first synthesis (run R01), whose cell area
+# placed at 52.3% in this core (run R02).
+set core_width_target  232.2
+set core_height_target 185.76
 if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
     lassign $::env(FLOW_CORE) core_width_target core_height_target
 }
