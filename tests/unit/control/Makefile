@@ -11,6 +11,9 @@ VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSE
 SEED      ?= 1
 BREAK     ?= 0
 
+# Verilator makes its output folder but not the folders above it.
+$(shell mkdir -p $(BUILD))
+
 .PHONY: all ingest assembler htx_ctrl pass_table clean
 
 all: ingest assembler htx_ctrl pass_table
