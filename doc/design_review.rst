@@ -31,8 +31,8 @@ testbench (``tb/rizhao_htx_tb.sv``), to the unit benches under ``tests/unit/`` a
      - high
      - Each lane keeps a 256-bit significance map in registers. SigProp visits only columns whose own or
        neighbouring bits are set, and MagRef only columns whose bit is set.
-     - Lane unit bench, sparse block whose MagRef pass refines 4 samples, with its cycle count checked. Workload run
-       ``test=workload`` with sparse high-band blocks in the mix.
+     - Lane unit bench, whose sparse blocks report their cycles per decision (about 453 decisions per 1,000
+       cycles). Workload run ``test=workload`` with sparse high-band blocks in a quarter of the mix.
    * - R2
      - A lane was held while the encoder read its only coefficient buffer. Blocks of 1,000 decisions needed 2,000
        decode cycles plus a 256-cycle read, which gave 443 decisions per 1,000 cycles before any other loss.
@@ -82,7 +82,7 @@ testbench (``tb/rizhao_htx_tb.sv``), to the unit benches under ``tests/unit/`` a
      - medium
      - The ``axis_tx`` port registers are reset by ``fabric_rst_n`` alone. A presented beat stays until accepted,
        and an abort beat closes an open record.
-     - Stability assertions on both ports in every run. Run ``test=core_reset_out``: long back-pressure mid-record,
+     - Stability assertions on both ports in every run. Run ``test=core_reset_output``: long back-pressure mid-record,
        ``core_rst_n`` pulse, ``m_axis_tready`` raised in the first cycle after reset.
    * - R9
      - The input port could accept a beat on the first fabric edge after a reset asserted, since
@@ -90,7 +90,7 @@ testbench (``tb/rizhao_htx_tb.sv``), to the unit benches under ``tests/unit/`` a
      - low
      - ``fabric_rst_n`` closes ``s_axis_tready`` at once through its reset synchronizer. A core-only reset closes it
        from a fabric register within five edges (see S1).
-     - Runs ``test=fabric_reset_in`` and ``test=core_reset_in``, each reset asserted a fraction of a cycle after a
+     - Runs ``test=fabric_reset_input`` and ``test=core_reset_input``, each reset asserted a fraction of a cycle after a
        fabric edge with ``s_axis_tvalid`` high.
    * - R10
      - The lane-count rule would have picked 3 lanes once taps and buffers were counted, leaving seven SRAMs where
@@ -129,18 +129,21 @@ following table.
      - A core reset reaches the fabric domain through a synchronizer. The ports close from fabric registers, then
        the FIFOs' fabric sides reset, then their core sides. The ports reopen from a fabric register once the core
        domain is out of reset.
-     - Runs ``test=core_reset_in`` and ``test=core_reset_out``; unit bench of the reset sequence in
+     - Runs ``test=core_reset_input`` and ``test=core_reset_output``; unit bench of the reset sequence in
        ``tests/unit/ports``.
    * - S2
      - A beat held in ``axis_rx`` survived a core-only reset and was then parsed as the header of a new packet.
      - high
      - The datapath reset of the fabric domain also clears the beats held in ``axis_rx``. Only the framing tracker is
        kept on ``fabric_rst_n`` alone.
-     - Run ``test=core_reset_in`` with the input FIFO full; unit bench of ``axis_rx``.
+     - Unit bench of ``axis_rx``, with held beats (a held tlast among them) and a one-beat packet in the skid register
+       at each reset. Run ``test=core_reset_input``.
    * - S3
      - Dense lower planes held a lane to about 400 decisions per 1,000 cycles, since SigProp and cleanup visited
        all 256 columns of a block whose samples were all significant.
      - high
      - Each lane also keeps a 256-bit map of fully significant columns. SigProp and cleanup visit such a column only
        as context for a neighbour that is not full.
-     - Lane unit bench on a fully significant block; workload run ``test=workload``.
+     - Lane unit bench on the workload's blocks, some of them fully significant in their lower planes (451.8
+       decisions per 1,000 cycles); workload run ``test=workload``, whose lanes reach 445.3, still 1% short of the
+       goal (listed as open).
