@@ -6,9 +6,9 @@ round trip. Four decode lanes run the MQ and bit-plane decoders, and one shared 
 and MagRef passes. The block is built flat in ASAP7 on RVT and LVT cells only (no SLVT), with a 900 MHz core clock,
 a 600 MHz stream clock and nine SRAM macros.
 
-<img src="runs/r02_place.png" width="420" alt="placed rizhao_htx, run R02">
+<img src="runs/r04_place.png" width="420" alt="placed rizhao_htx, run R04">
 
-The picture shows the placement of run R02: the eight lane SRAMs along the north and south edges, each lane's logic
+The picture shows the placement of run R04: the eight lane SRAMs along the north and south edges, each lane's logic
 between its byte buffer and its coefficient buffer, and the ingest, pass table, encoder and assembler in the central
 band.
 
@@ -20,9 +20,9 @@ than twice the requirement, the lanes are 1% short of the throughput goal, and t
 Scan stitching, clock trees, routing, GDS and a whole `signoff run` are not done yet.
 
 The figures below come from commit `b325e4a` (RTL of `25b3aaa`), run from a clean clone with the CI command (run
-R03), apart from the rows that name another run. R02 placed an earlier netlist, whose lanes failed by 700 ps before
-placement; the re-pipelined lanes of R03 meet both clocks before placement, and their timing-driven placement is the
-next run. In R03 the unit benches failed on a Makefile fault of the clean checkout, fixed in the following commit;
+R03), apart from the rows that name another run. R04 placed the same netlist in the same clone: the re-pipelined
+lanes meet both clocks before placement, but they are about 2.9 times the planned area, spread along their macros,
+and lose 935 ps to wires. In R03 the unit benches failed on a Makefile fault of the clean checkout, fixed in the following commit;
 `make unit` then passed in the same clone.
 
 | Target | Required | Measured | Source | State |
@@ -35,9 +35,9 @@ next run. In R03 the unit benches failed on a Makefile fault of the clean checko
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
 | Standard cells | about 50,000 | 117,099 synthesized | `make synth` | open |
-| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | −1,975 ps placed (R02, earlier lane); +71 ps before placement (R03) | runs R02, R03 | open |
-| Fabric clock at SS | 600 MHz | +97 ps placed (R02); +138 ps before placement (R03) | runs R02, R03 | met in R02 |
-| Utilization | 52% | 52.3% placed (R02), 52.6% legalized (R03) | runs R02, R03 | met |
+| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | −864 ps placed, before setup repair; +71 ps before placement | runs R04, R03 | open |
+| Fabric clock at SS | 600 MHz | +91 ps placed | run R04 | met |
+| Utilization | 52% | 54.9% placed, without setup repair | run R04 | open |
 | Outline | 1.25 to 1 | 232.2 um by 185.76 um | floorplan check | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
