@@ -149,7 +149,10 @@ set signal_route_layers M2-M7
 set clock_route_layers  M2-M7
 set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set global_route_repair 0
-set route_iterations    64
+# The detailed router's first pass took more than an hour on the flat block of 155,000 cells
+# (run R06). Six passes bound the stage, and the violations left after them stand in the
+# stage's report.
+set route_iterations    6
 set antenna_rounds      3
 
 # ============================================================================

@@ -44,6 +44,31 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The stream FIFOs' Gray pointers and the reset controller's handshake levels. Synthesis merges
+# each pointer's top Gray bit with its binary twin, so rd_binary[3] stands for it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.rd_gray", "u_input_fifo.rd_binary[3]", "u_input_fifo.u_wr_gray_sync.data_in",
+          "u_output_fifo.rd_gray", "u_output_fifo.rd_binary[3]", "u_output_fifo.u_wr_gray_sync.data_in",
+          "u_reset_ctrl.u_core_reset.stage2", "u_reset_ctrl.core_request", "u_reset_ctrl.core_dp_rst",
+          "u_reset_ctrl.fabric_dp_rst"]
+reason = "Gray pointers of the stream FIFOs and reset handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "outside reset pins, asserted asynchronously and released through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.g_entry[*].entry_word", "u_output_fifo.g_entry[*].entry_word"]
+to     = ["u_input_fifo.rd_data", "u_output_fifo.rd_data"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+# ============================================================================
 # Ports beyond the locked stream budgets
 # ============================================================================
 
