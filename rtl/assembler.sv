@@ -161,6 +161,7 @@ module assembler #(
   logic [3:0]   pack_count;
   logic [2:0]   pack_rotate;
   logic [63:0]  pack_rotated;
+  logic [7:0][2:0] pack_byte;
   logic [3:0]   pack_sum;
   logic [63:0]  pack_low;
   logic [55:0]  pack_high;
@@ -516,9 +517,12 @@ module assembler #(
   assign pack_sum          = {1'b0, pack_fill} + pack_count;
   assign pack_emit         = pack_sum[3];
 
+  // Byte numbers are held unsigned, since a negative offset selects outside the word and
+  // reads X in synthesis
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      pack_rotated[8 * position +: 8] = pack_data[8 * 3'(position - int'(pack_rotate)) +: 8];
+      pack_byte[position]             = 3'(position) - pack_rotate;
+      pack_rotated[8 * position +: 8] = pack_data[8 * pack_byte[position] +: 8];
     end
   end
 

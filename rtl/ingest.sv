@@ -97,6 +97,7 @@ module ingest #(
   logic [7:0]   config_mask;
   logic [15:0]  config_window;
   logic [7:0][6:0] config_rotated;
+  logic [7:0][2:0] config_byte;
   logic [4:0]   config_row;
   logic [4:0]   config_row_next;
   logic [63:0]  config_write;
@@ -216,10 +217,13 @@ module ingest #(
   assign config_row      = config_index[7:3];
   assign config_row_next = config_index[7:3] + 5'd1;
 
-  // Entry byte j of the beat goes to the table column (first index + j) mod 8
+  // Entry byte j of the beat goes to the table column (first index + j) mod 8. The byte
+  // number is held unsigned, because a size cast of the signed difference stays signed and
+  // its negative offset selects outside the beat, which reads X in synthesis.
   always_comb begin
     for (int column = 0; column < 8; column++) begin
-      config_rotated[column] = beat[8 * 3'(column - int'(config_index[2:0])) +: 7];
+      config_byte[column]    = 3'(column) - config_index[2:0];
+      config_rotated[column] = beat[8 * config_byte[column] +: 7];
     end
   end
 
