@@ -131,12 +131,15 @@ set clock_ndr_range      {M1 M2 M3 M4 M5 M6 M7}
 set clock_ndr_layers     {M5 M6 M7}
 
 # Setup repair stops after this many passes over this share (%) of the failing endpoints. At 0
-# it is left out: with 21,000 failing endpoints one pass over 10% of them took more than 10 min.
-set cts_setup_passes     0
-set cts_repair_tns       10
+# it is left out. With 21,000 failing endpoints (run R04) one pass over 10% of them took more
+# than 10 min; since run R08 about 100 endpoints fail after the trees, so every one is repaired.
+set cts_setup_passes     10
+set cts_repair_tns       100
 
-# Hold is repaired at SS alone, so the margin stands in for the fast corner.
-set hold_margin_ps       25
+# Hold is repaired at SS and FF together (flow_corners in cts.tcl and global_route.tcl); the
+# margin covers the step from estimated to extracted parasitics. With SS alone and 25 ps
+# standing in for FF, 10,171 endpoints needed repair (run R10).
+set hold_margin_ps       10
 set hold_buffer_percent  20
 
 # ============================================================================
@@ -148,7 +151,7 @@ set hold_buffer_percent  20
 set signal_route_layers M2-M7
 set clock_route_layers  M2-M7
 set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set global_route_repair 0
+set global_route_repair 1
 # The detailed router's first pass took more than an hour on the flat block of 155,000 cells
 # (run R06). Six passes bound the stage, and the violations left after them stand in the
 # stage's report.

@@ -2,6 +2,7 @@
 # cts.tcl - clock trees, SRAM clock pins and timing repair
 # ----------------------------------------------------------------------------
 
+set flow_corners {ss ff}
 source flow/scripts/load.tcl
 source flow/scripts/report.tcl
 source flow/scripts/clock.tcl
@@ -59,19 +60,21 @@ clock_report cts_tree
 
 repair_design
 
-# Setup repair is bounded in passes, or left out with cts_setup_passes at 0, since on a netlist
-# that misses the period by hundreds of ps it runs for hours. Hold repair always runs to the end.
-if {$cts_setup_passes > 0} {
-    repair_timing -setup -setup_margin $setup_margin_ps \
-        -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
-}
-
-# The HB delay cells are kept out of every other step and freed for hold repair alone.
+# Hold first, at both corners: setup repair ahead of it found no miss in run R10, and the misses
+# then came from the hold buffers. The HB delay cells are kept out of every other step and freed
+# for hold repair alone.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent
 foreach pattern $dont_use_place {
     set_dont_use [get_lib_cells $pattern]
+}
+
+# Setup repair is bounded in passes, or left out with cts_setup_passes at 0, since on a netlist
+# that misses the period by hundreds of ps it runs for hours.
+if {$cts_setup_passes > 0} {
+    repair_timing -setup -setup_margin $setup_margin_ps \
+        -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
 }
 
 detailed_placement

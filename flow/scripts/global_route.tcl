@@ -2,6 +2,7 @@
 # global_route.tcl - global routing with repair on its parasitics
 # ----------------------------------------------------------------------------
 
+set flow_corners {ss ff}
 source flow/scripts/load.tcl
 source flow/scripts/report.tcl
 source flow/scripts/clock.tcl
@@ -38,8 +39,9 @@ estimate_parasitics -global_routing
 # ============================================================================
 
 # The resizer routes every changed net again before it reads its parasitics, which took more
-# than ten minutes for repair_design alone on the full netlist. The repair is therefore left
-# out unless global_route_repair is set.
+# than ten minutes for repair_design alone on the full netlist of run R04. With about 100
+# failing endpoints left after the trees (run R09) the repair is on: hold at both corners, then
+# setup in bounded passes.
 if {$global_route_repair} {
     repair_design
     unset_dont_use [get_lib_cells $hold_cells]
@@ -47,6 +49,10 @@ if {$global_route_repair} {
         -max_buffer_percent $hold_buffer_percent
     foreach pattern $dont_use_place {
         set_dont_use [get_lib_cells $pattern]
+    }
+    if {$cts_setup_passes > 0} {
+        repair_timing -setup -setup_margin $setup_margin_ps \
+            -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
     }
     global_route -start_incremental
     detailed_placement

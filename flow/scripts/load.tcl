@@ -22,11 +22,24 @@ proc stage_error {message} {
 }
 
 # ============================================================================
-# Liberty at SS
+# Liberty
 # ============================================================================
 
-foreach lib [concat $lib_ss $macro_libs] {
-    read_liberty [kit_file $lib]
+# Every stage times at SS. A stage that repairs hold sets flow_corners to {ss ff} before it
+# sources this file, so that hold is repaired at the fast corner and setup kept at the slow one.
+# The SRAM models have one view, which is read at both corners.
+if {![info exists ::flow_corners]} { set ::flow_corners {ss} }
+if {[llength $::flow_corners] > 1} {
+    define_corners {*}$::flow_corners
+    foreach corner $::flow_corners {
+        foreach lib [concat [set lib_$corner] $macro_libs] {
+            read_liberty -corner $corner [kit_file $lib]
+        }
+    }
+} else {
+    foreach lib [concat [set lib_$::flow_corners] $macro_libs] {
+        read_liberty [kit_file $lib]
+    }
 }
 
 proc read_kit_lefs {} {
