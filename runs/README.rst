@@ -13,7 +13,8 @@ The runs are listed below. R01 and R02 ran on a working tree shortly before comm
 clean clone of ``b325e4a``, R05 and R07 on a clean clone with the RTL of ``80869ba``, R06 on the
 placed database of R04, R08 on a clean clone of ``524df4c``, timed with the scan-enable bound of ``ac1791f``, and R09 on R08's placement
 with the scripts of ``c58a033``. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
-R06 are those of its global routing.
+R06 are those of its global routing. R10 was a trial of the repair order on R09's stitched database, stopped in
+global routing; it has a record but no row.
 
 ===== ============================ ========== ============== ========== ========== ===== ======= ================
 Run   Stage reached                WNS (ps)   TNS (ps)       Hold (ps)  Overflow   DRC   Util    Cell area (um²)
@@ -44,4 +45,5 @@ Record     Run                                    Decided
 ``r07``    clock trees and global routing of R05  scan enable bounded by the shift period; trees to be balanced
 ``r08``    placement of the throughput change     the final lane RTL meets both clocks after placement
 ``r09``    trimmed clock trees, routing of R08    repair after the trees is what remains before routing
+``r10``    repair order after the trees           hold first, at SS and FF, then setup
 ========== ====================================== ==============================================================
