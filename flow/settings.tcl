@@ -152,10 +152,12 @@ set signal_route_layers M2-M7
 set clock_route_layers  M2-M7
 set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set global_route_repair 1
-# The detailed router's first pass took more than an hour on the flat block of 155,000 cells
-# (run R06). Six passes bound the stage, and the violations left after them stand in the
-# stage's report.
+# The detailed router's first pass took 84 minutes on the flat block of 160,000 cells at ten
+# threads, and its second pass would have taken as long again (run R11). Six passes bound the
+# stage, and FLOW_ROUTE_ITERATIONS sets fewer for a first pass through the later stages.
+# Violations left stand in the stage's report.
 set route_iterations    6
+if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} { set route_iterations $::env(FLOW_ROUTE_ITERATIONS) }
 set antenna_rounds      3
 
 # ============================================================================
