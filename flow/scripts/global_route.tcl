@@ -38,18 +38,11 @@ estimate_parasitics -global_routing
 # Repair on routed parasitics
 # ============================================================================
 
-# The resizer routes every changed net again before it reads its parasitics, which took more
-# than ten minutes for repair_design alone on the full netlist of run R04. With about 100
-# failing endpoints left after the trees (run R09) the repair is on: hold at both corners, then
-# setup in bounded passes.
+# The resizer routes every changed net again before it reads its parasitics. Slew and setup are
+# repaired here; hold repair of 1,444 endpoints had not ended its first pass after 45 minutes
+# (run R12), so hold stays as the clock-tree stage left it.
 if {$global_route_repair} {
     repair_design
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations \
-        -max_buffer_percent $hold_buffer_percent
-    foreach pattern $dont_use_place {
-        set_dont_use [get_lib_cells $pattern]
-    }
     if {$cts_setup_passes > 0} {
         repair_timing -setup -setup_margin $setup_margin_ps \
             -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
