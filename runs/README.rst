@@ -12,8 +12,8 @@ are reached. Cell area counts standard cells with taps, without macros.
 The runs are listed below. R01 and R02 ran on a working tree shortly before commit ``e04ebf5``, R03 and R04 on a
 clean clone of ``b325e4a``, R05 and R07 on a clean clone with the RTL of ``80869ba``, R06 on the
 placed database of R04, R08 on a clean clone of ``524df4c``, timed with the scan-enable bound of ``ac1791f``, and R09 on R08's placement
-with the scripts of ``c58a033``. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
-R06 are those of its global routing. R10 was a trial of the repair order on R09's stitched database, stopped in
+with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts of ``a3b07cb``. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
+R06 are those of its global routing. R12's hold is at FF, the others' at SS. R10 was a trial of the repair order on R09's stitched database, stopped in
 global routing; it has a record but no row.
 
 ===== ============================ ========== ============== ========== ========== ===== ======= ================
@@ -28,6 +28,7 @@ R06   detailed routing, stopped    −991       −5,719,616     −104       0 
 R07   global routing               −292       −21,482        −124       0          n/a   60.9%   20,138
 R08   placement, no setup repair   +70        0              +14        n/a        n/a   58.0%   18,884
 R09   global routing               −110       −1,989         −25        0          n/a   62.1%   20,652
+R12   clock trees, SS and FF       +4         0              −82        n/a        n/a   62.8%   21,112
 ===== ============================ ========== ============== ========== ========== ===== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -46,4 +47,5 @@ Record     Run                                    Decided
 ``r08``    placement of the throughput change     the final lane RTL meets both clocks after placement
 ``r09``    trimmed clock trees, routing of R08    repair after the trees is what remains before routing
 ``r10``    repair order after the trees           hold first, at SS and FF, then setup
+``r12``    repair at SS and FF after the trees    setup met after the trees; no hold repair at global route
 ========== ====================================== ==============================================================
