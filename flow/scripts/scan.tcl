@@ -130,7 +130,7 @@ proc swap_scan_flops {scan_map scan_enable_port tie_low buffer group_size} {
     set tie [$db findMaster $tie_master]
     for {set first 0} {$first < [llength $inputs]} {incr first $group_size} {
         set index [expr {$first / $group_size}]
-        set zero [odb::dbNet_create $block scan_tie_low_$index]
+        set zero [odb::dbNet_create $block scan_zero_$index]
         [[odb::dbInst_create $block $tie scan_tie_low_$index] findITerm $tie_pin] connect $zero
         foreach iterm [lrange $inputs $first [expr {$first + $group_size - 1}]] { $iterm connect $zero }
     }

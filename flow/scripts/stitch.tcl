@@ -170,7 +170,7 @@ foreach {index domain order} $chains {
 # SI ties left without loads
 set removed 0
 foreach net [$block getNets] {
-    if {![string match scan_tie_low_* [$net getName]]} continue
+    if {![string match scan_zero_* [$net getName]]} continue
     if {[llength [$net getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
         odb::dbNet_destroy $net

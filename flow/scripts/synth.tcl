@@ -52,11 +52,33 @@ select -clear
 # Generic synthesis
 # ============================================================================
 
+# The steps of Yosys synth, written out so that every register stays as the RTL writes it
+# and the netlist can be compared with the RTL flop by flop. Case tables stay logic rather
+# than ROMs, arrays map word by word without taking in the registers around them, state
+# machines keep their encoding, and equal or constant flops are neither merged nor removed
+# (-keepdc).
+yosys proc -norom
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -norom -nordff -nowiden
+opt_clean
+
 # Carry chains map onto a Kogge-Stone prefix tree, since ABC does not restructure a ripple
 # chain and a 64-bit ripple adder takes about 2 ns at SS.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -run :fine
-synth -top $design -run fine:check -noabc -extra-map $adder_map
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
 opt_clean -purge
 
 # Flops are named after the register that they hold.
