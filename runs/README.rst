@@ -12,7 +12,8 @@ are reached. Cell area counts standard cells with taps, without macros.
 The runs are listed below. R01 and R02 ran on a working tree shortly before commit ``e04ebf5``, R03 and R04 on a
 clean clone of ``b325e4a``, R05 and R07 on a clean clone with the RTL of ``80869ba``, R06 on the
 placed database of R04, R08 on a clean clone of ``524df4c``, timed with the scan-enable bound of ``ac1791f``, and R09 on R08's placement
-with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts of ``a3b07cb``. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
+with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts of ``a3b07cb``, R13 on a clean clone of ``a3b07cb`` with the
+RTL fix of ``2c9a6fa``, and R14 on a clean clone of ``6d87a44``, whose synthesis keeps every register. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
 R06 are those of its global routing. R12's hold is at FF, the others' at SS. R10 was a trial of the repair order on R09's stitched database, stopped in
 global routing; it has a record but no row.
 
@@ -29,10 +30,12 @@ R07   global routing               −292       −21,482        −124       0 
 R08   placement, no setup repair   +70        0              +14        n/a        n/a   58.0%   18,884
 R09   global routing               −110       −1,989         −25        0          n/a   62.1%   20,652
 R12   clock trees, SS and FF       +4         0              −82        n/a        n/a   62.8%   21,112
+R13   placement, no setup repair   +59        0              +14        n/a        n/a   58.3%   19,169
+R14   placement, no setup repair   +56        0              +14        n/a        n/a   58.4%   19,227
 ===== ============================ ========== ============== ========== ========== ===== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
-is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08 and +320 ps in R09. R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
+is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08, +320 ps in R09, +108 ps in R12, +481 ps in R13 and +354 ps in R14. R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
 
 ========== ====================================== ==============================================================
 Record     Run                                    Decided
@@ -48,4 +51,5 @@ Record     Run                                    Decided
 ``r09``    trimmed clock trees, routing of R08    repair after the trees is what remains before routing
 ``r10``    repair order after the trees           hold first, at SS and FF, then setup
 ``r12``    repair at SS and FF after the trees    setup met after the trees; no hold repair at global route
+``r14``    placement of the frozen RTL (and R13)  the RTL is frozen at ``2c9a6fa``
 ========== ====================================== ==============================================================
