@@ -45,8 +45,11 @@ Diagnosis
 
 With hold judged at FF, 14,221 endpoints were short of the 10 ps margin, and 13,485 buffers (5.3% of area) left the
 worst, a scan input, at −41 ps. Setup repair after them then met the core clock with nine resizes and four buffers,
-but took some hold paths back down to −82 ps. Most of the short paths are scan inputs and flop-to-flop paths between
-leaves of the core tree, whose skew is 99 ps at SS (run R09): the hold buffers are the price of that skew.
+but took some hold paths back down to −82 ps. Counted on the clock-tree database, the chains of the 13,484 hold
+buffers end on 11,558 scan inputs, 288 data inputs and 2,085 other pins. The hold repair is therefore mostly the
+price of scan chains stitched by location before the tree is built: neighbours in a chain sit on different leaves of
+a core tree whose skew is 99 ps at SS (run R09). A chain that follows the tree's leaves, each flop clocked no later
+than the one before it, should need far fewer of them.
 
 Outcome
 =======
