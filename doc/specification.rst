@@ -419,6 +419,6 @@ The RTL is frozen at commit ``2c9a6fa``. The files under ``rtl/`` and ``design.j
 from those of runs R08 to R11 (commit ``524df4c``) only by the unsigned byte numbers of the ingest's and the
 assembler's 8-byte rotates, which the sign-off gate-level simulation called for. From the freeze on, a change to the
 RTL needs a reason from a report, a review finding or a failing test. Its commit message states the reason, and the
-README lists the change. The standard-cell count (136,220 synthesized against about 50,000, within the sign-off size
+README lists the change. The standard-cell count (139,852 synthesized in run R14 against about 50,000, within the sign-off size
 bar of 150,000) is a known miss at the freeze, recorded in the sign-off pending list, and a change made for it cites
 that row.

@@ -14,28 +14,30 @@ clean clone of ``b325e4a``, R05 and R07 on a clean clone with the RTL of ``80869
 placed database of R04, R08 on a clean clone of ``524df4c``, timed with the scan-enable bound of ``ac1791f``, and R09 on R08's placement
 with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts of ``a3b07cb``, R13 on a clean clone of ``a3b07cb`` with the
 RTL fix of ``2c9a6fa``, and R14 on a clean clone of ``6d87a44``, whose synthesis keeps every register. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
-R06 are those of its global routing. R12's hold is at FF, the others' at SS. R10 was a trial of the repair order on R09's stitched database, stopped in
+R06 are those of its global routing. The hold of R12 and R14 is at FF, the others' at SS . R11 took R09's global-routing database through detailed routing with the scripts of ``b85da9a``; its timing waits
+for the extracted final database. R10 was a trial of the repair order on R09's stitched database, stopped in
 global routing; it has a record but no row.
 
-===== ============================ ========== ============== ========== ========== ===== ======= ================
-Run   Stage reached                WNS (ps)   TNS (ps)       Hold (ps)  Overflow   DRC   Util    Cell area (um²)
-===== ============================ ========== ============== ========== ========== ===== ======= ================
-R01   synthesis, ideal clocks      −700       −2,688,675     n/a        n/a        n/a   n/a     13,200
-R02   placement, no setup repair   −1,975     −11,074,013    +14        n/a        n/a   52.3%   16,420
-R03   CI: legalized quick place    −1,169     −21,805,670    +14        n/a        n/a   52.6%   16,571
-R04   placement, no setup repair   −864       −4,673,045     +14        n/a        n/a   54.9%   17,554
-R05   placement, no setup repair   +63        0              +14        n/a        n/a   57.2%   18,532
-R06   detailed routing, stopped    −991       −5,719,616     −104       0          n/a   58.7%   19,209
-R07   global routing               −292       −21,482        −124       0          n/a   60.9%   20,138
-R08   placement, no setup repair   +70        0              +14        n/a        n/a   58.0%   18,884
-R09   global routing               −110       −1,989         −25        0          n/a   62.1%   20,652
-R12   clock trees, SS and FF       +4         0              −82        n/a        n/a   62.8%   21,112
-R13   placement, no setup repair   +59        0              +14        n/a        n/a   58.3%   19,169
-R14   placement, no setup repair   +56        0              +14        n/a        n/a   58.4%   19,227
-===== ============================ ========== ============== ========== ========== ===== ======= ================
+===== ============================ ========== ============== ========== ========== ====== ======= ================
+Run   Stage reached                WNS (ps)   TNS (ps)       Hold (ps)  Overflow   DRC    Util    Cell area (um²)
+===== ============================ ========== ============== ========== ========== ====== ======= ================
+R01   synthesis, ideal clocks      −700       −2,688,675     n/a        n/a        n/a    n/a     13,200
+R02   placement, no setup repair   −1,975     −11,074,013    +14        n/a        n/a    52.3%   16,420
+R03   CI: legalized quick place    −1,169     −21,805,670    +14        n/a        n/a    52.6%   16,571
+R04   placement, no setup repair   −864       −4,673,045     +14        n/a        n/a    54.9%   17,554
+R05   placement, no setup repair   +63        0              +14        n/a        n/a    57.2%   18,532
+R06   detailed routing, stopped    −991       −5,719,616     −104       0          n/a    58.7%   19,209
+R07   global routing               −292       −21,482        −124       0          n/a    60.9%   20,138
+R08   placement, no setup repair   +70        0              +14        n/a        n/a    58.0%   18,884
+R09   global routing               −110       −1,989         −25        0          n/a    62.1%   20,652
+R11   detailed routing, 2 passes   n/a        n/a            n/a        0          16,781 62.1%   20,652
+R12   clock trees, SS and FF       +4         0              −82        n/a        n/a    62.8%   21,112
+R13   placement, no setup repair   +59        0              +14        n/a        n/a    58.3%   19,169
+R14   global routing               −16        −29            −43        0          n/a    63.6%   21,449
+===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
-is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08, +320 ps in R09, +108 ps in R12, +481 ps in R13 and +354 ps in R14. R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
+is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08, +320 ps in R09, +108 ps in R12, +481 ps in R13 and +144 ps in R14 (+354 ps placed). R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
 
 ========== ====================================== ==============================================================
 Record     Run                                    Decided
@@ -50,6 +52,7 @@ Record     Run                                    Decided
 ``r08``    placement of the throughput change     the final lane RTL meets both clocks after placement
 ``r09``    trimmed clock trees, routing of R08    repair after the trees is what remains before routing
 ``r10``    repair order after the trees           hold first, at SS and FF, then setup
+``r11``    first pass through routing and GDS     two routing passes leave 16,781 violations, mostly on M2
 ``r12``    repair at SS and FF after the trees    setup met after the trees; no hold repair at global route
-``r14``    placement of the frozen RTL (and R13)  the RTL is frozen at ``2c9a6fa``
+``r14``    the frozen RTL to global routing (R13) the RTL is frozen at ``2c9a6fa``
 ========== ====================================== ==============================================================

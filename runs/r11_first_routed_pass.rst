@@ -1,0 +1,58 @@
+==========================================
+R11 first pass through routing and GDS
+==========================================
+
+R09's global-routing database (RTL of commit ``524df4c``, stage scripts of ``c58a033`` up to global routing) was taken
+through detailed routing, fill, the final database and the GDS with the scripts of commit ``b85da9a``, then through the
+hand-off views, the whole ``signoff run`` in both modes and the own checks. The design files of the sign-off run were
+those of ``524df4c``, so that RTL and layout agree; its configuration was that of ``b85da9a``. Detailed routing ran at
+eleven threads, the later stages at eight.
+
+Detailed routing
+================
+
+A first attempt with six passes (ten threads) was stopped in its second pass, which was on course for as long as the
+first. The stage was then run again with ``FLOW_ROUTE_ITERATIONS=1``, which the router reads as the number of its last
+pass, so that two passes ran.
+
+.. code-block:: text
+
+   Number of components:     160417
+   Number of nets:           154990
+   [INFO DRT-0157] Number of guides:     1556379
+   [INFO DRT-0267] cpu time = 02:30:03, elapsed time = 00:13:50, memory = 2002.84 (MB), peak = 2124.40 (MB)
+   [INFO DRT-0199]   Number of violations = 84145.
+   [INFO DRT-0267] cpu time = 11:49:14, elapsed time = 01:07:16, memory = 21598.25 (MB), peak = 22462.24 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 16781.
+   [INFO DRT-0267] cpu time = 27:02:16, elapsed time = 02:35:04, memory = 21585.61 (MB), peak = 23943.88 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   run time 10485.29 s and peak memory 24518528 kB
+
+The first pass left 84,145 violations in both attempts, at ten and at eleven threads, and the second 16,781. By type
+and layer they are:
+
+=============================== ========= =============== =========
+Violation type                  Count     Layer           Count
+=============================== ========= =============== =========
+end-of-line keep-out            8,843     M2              9,980
+metal spacing                   2,557     M3              4,360
+end-of-line spacing             1,880     M4              1,413
+short                           1,767     M5              505
+recheck                         792       V3              380
+cut spacing table               456       others          143
+rectangle only                  448
+cut short                       37
+corner spacing                  1
+=============================== ========= =============== =========
+
+Three fifths of the markers lie on M2, most of them end-of-line rules, where the cells' pins are reached. Global
+routing had kept 25% of every layer in reserve and reported no overflow (run R09), so the reserve on M2 is too small
+for the pin density of a core at 62% utilization.
+
+Later stages
+============
+
+Fill placement took 295 s. The final database, its extraction, the GDS, the hand-off views, the whole sign-off run
+and the own checks were still running when this record was written; their results are not part of it.
+

@@ -14,38 +14,48 @@ assembler in the central band.
 
 ## Status
 
-The block is not signed off. The RTL passes every run of the top-level testbench, meets the lane throughput goal and
-meets both clocks after placement at the slow corner without setup repair. Scan chains are stitched, the clock trees
-are built and global routing closes without overflow, but the trees miss their insertion and skew targets and the
-core clock misses by 110 ps after them, with no repair run yet. Detailed routing of the flat database does not fit
-the machine (it stopped at a third of its first pass with 32 GB), so no GDS and no whole `signoff run` exist yet. The cell count, about 2.7 times
-the requirement, is the main cause of both and is the next design task. The RTL is therefore not frozen.
+The block is not signed off. The RTL is frozen at commit `2c9a6fa` (specification, section RTL freeze): it passes
+every run of the top-level testbench, meets the lane throughput goal and meets both clocks after placement at the slow
+corner without setup repair. For the first time the flow has run from global routing to a GDS and a whole `signoff
+run` in both modes (run R11, on the netlist of commit `524df4c`): detailed routing ran two passes in 2 h 35 min
+and left 16,781 violations, three fifths of them end-of-line rules on M2, where the reserve that global routing kept
+is too small for the pin density. The fill, final database, GDS and whole sign-off run of that layout had not ended
+when this status was written, so no sign-off verdict of a layout is recorded yet.
 
-The function figures and the placement figures come from commit `524df4c`: `signoff run --only
-lock,design,bench,coverage,mutants` and run R08, whose placed database was timed with the scan-enable bound of the
-next commit, `ac1791f`. The clock-tree and global-routing figures come from run R09, on R08's placement with the
-flow scripts of `c58a033`, and the detailed-routing attempt from run R06 on an earlier netlist.
+Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
+and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
+netlist carried a wrong status (fixed in `2c9a6fa`, which is why the RTL is frozen there and not at `524df4c`). And the
+stock synthesis steps renamed, re-encoded or merged 3,768 registers, so that the netlist could not be proved equal to
+the RTL (fixed in the synthesis script of `6d87a44`). Both fixes were checked on netlists made in scratch clones; the
+flow has not yet been run through routing with them.
+
+The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
+lock,design,bench,coverage,mutants` on a clean clone, where the lock was not compared) and the placement, clock-tree and global-routing figures from run R14, a clean clone of `6d87a44` through `make global-route`.
+The detailed-routing, GDS and sign-off figures come from run R11 (R09's global-routing database, scripts of
+`b85da9a`), and the scan and clock-tree checks from runs R07 and R09.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Lane throughput | at least 450 MQ symbols per lane per 1,000 cycles | 455.5 (1,821.9 over four lanes) | workload run, steady-state window | met |
 | Fill and drain of the workload | under 2% | 1.4% | workload run | met |
 | Top-level bench | every run passes | 12 of 12 | `signoff run --only bench` | met |
-| Bench run time | all runs under 40 s | 44 s | same | open |
+| Bench run time | all runs under 40 s | 45 s | same | open |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff run --only mutants` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` | met |
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
-| Standard cells | about 50,000 | 136,220 synthesized, 142,380 placed, 155,302 with clock trees | runs R08, R09 | open |
-| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +69.7 ps placed, without setup repair | run R08 | met |
-| Fabric clock at SS | 600 MHz | +387.9 ps placed | run R08 | met |
-| Timing after the clock trees | met at SS | core −110 ps (99 endpoints), fabric +320 ps, hold −25 ps (8 endpoints) after global routing, with no repair after the trees | run R09 | open |
-| Utilization | 52% | 58.0% placed, 62.1% with clock trees | runs R08, R09 | open |
+| Standard cells | about 50,000 | 139,852 synthesized, 143,849 placed, 161,524 with clock trees and 14,537 hold buffers | run R14 | open |
+| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +56.4 ps placed, without setup repair | run R14 | met |
+| Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
+| Timing after the clock trees | setup met at SS, hold at FF | after global routing core −15.8 ps (5 endpoints), fabric +143.5 ps; hold at FF −42.5 ps on 340 endpoints | run R14 | open |
+| Utilization | 52% | 58.4% placed, 63.6% with clock trees | run R14 | open |
 | Outline | 1.25 to 1 | 232.2 um by 185.76 um | floorplan check | met |
 | Scan chains | 16, one on the fabric clock | 15 of 1,616 or 1,617 flops on `core_clk`, one of 819 on `fabric_clk`; every chain shifts | `make check-scan-shift`, run R07 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | at SS, core 599 ps of insertion and 99 ps of skew, fabric 351 ps and 83 ps | `make check-clock-tree`, run R09 | open |
-| Global routing | no overflow | no overflow, 26% of the M2 to M7 resources | run R09 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | not reached: detailed routing stopped at 30% of its first pass with 31.8 GB | run R06 | open |
+| Global routing | no overflow | no overflow, 27% of the M2 to M7 resources | run R14 | met |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes of R09's database leave 16,781 violations, 60% on M2; GDS and sign-off of it not yet recorded | run R11 | open |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | the synthesized netlist of the frozen RTL passes 12 of 12 runs from all four starts; every run failed before the fix of `2c9a6fa` | `signoff run --only bench,gatesim`, scratch clone | met on the synthesized netlist, final netlist open |
+| Netlist equal to the RTL | every register proved | 25,684 of 25,684 with the synthesis of `6d87a44`, on the RTL before the freeze fix; 3,768 unmatched with the stock steps | `signoff run --only rtl`, scratch clone | open until run on the frozen RTL's layout |
 | SLVT cells | none | none in the global-routing database; 129,952 LVT and 30,456 RVT cells | `make check-vt-mix`, run R09 | met |
 | Four-state reset | no unknown control output after reset | none in 3,212 sampled edges, on the synthesized netlist of `80869ba` | `make check-four-state`, run R07 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
@@ -56,12 +66,19 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 ### Known weaknesses
 
-- No GDS, extraction or whole `signoff run` exists. The flow's stages after global routing (detailed routing,
-  antennas, fill, final database, GDS and views) have run only on a small test design.
+- Detailed routing of the flat block is the slowest stage by far: its first pass takes over an hour at eleven threads
+  and leaves 84,145 violations (run R11). Their cause has not yet been read from the marker map, and no pass count
+  that would clear them fits a working session.
 - The clock trees miss both targets, the core tree's insertion by about 250 ps at SS. The clock gates' clock pins sit
-  early in the tree, which also shortens every path into a gate's enable. Setup repair after the trees is off.
-- The flow reads only the SS Liberty, so hold is repaired at SS with a 25 ps margin standing in for FF, which sign-off
-  judges.
+  early in the tree, which also shortens every path into a gate's enable. The core tree's 99 ps of skew is the likely
+  driver of hold repair: 13,485 buffers at SS and FF still left 418 endpoints short at FF (run R12).
+- Hold is repaired in the clock-tree stage only. The global-routing stage's hold repair was too slow to keep, and the
+  flow has no repair after detailed routing yet.
+- The chains are stitched by location before the trees are built, so neighbouring scan flops sit on different tree
+  leaves. Of the 13,484 hold buffers of run R12, 11,558 end on scan inputs: a chain order that follows the tree's
+  leaves is the largest single saving of cells left in the flow.
+- CI runs no gate-level simulation. The signed byte offset fixed in `2c9a6fa` passed every RTL run under Verilator and
+  was found only by `signoff run`'s gate-level simulation, which `make signoff` runs.
 - The floorplan's scan flop swap also turns the first stage of the core reset synchronizer into a scan flop. The
   stitching stage turns it back and keeps it out of every chain, but the swap itself should leave it alone.
 - The own clock tree check and the tree builder's latency report differ on the fabric skew (47 ps against 87 ps in
@@ -108,6 +125,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks |
+| `make route-image` | picture of the routed block with the detailed router's markers |
 | `make own-checks` | scan shift simulation, four-state reset simulation, SLVT and Vt mix, clock trees, utilization and outline |
 | `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
 
