@@ -104,7 +104,7 @@ FLOW_ROUTE         := env FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_
 FLOW_FINAL         := $(FLOW_BUILD)/final/rizhao_htx
 FLOW_VIEWS         := $(FLOW_BUILD)/views/rizhao_htx
 
-.PHONY: stitch cts global-route detail-route fill final gds lef liberty netlist spef sdc views
+.PHONY: stitch cts global-route detail-route fill final gds route-image lef liberty netlist spef sdc views
 
 $(FLOW_BUILD)/stitch/inputs.sha: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
                                  $(FLOW_SCRIPTS)/stitch.tcl FORCE
@@ -194,6 +194,15 @@ $(FLOW_FINAL).gds: $(FLOW_FINAL).def $(FLOW_SCRIPTS)/gds.py
 	@tail -n 1 $(FLOW_BUILD)/logs/gds.log
 
 gds: $(FLOW_FINAL).gds
+
+# Picture of the routed block with the detailed router's markers in red
+$(FLOW_BUILD)/reports/route.png: $(FLOW_FINAL).def $(FLOW_SCRIPTS)/route_image.py
+	@klayout -zz -r $(FLOW_SCRIPTS)/route_image.py -rd def_file=$(FLOW_FINAL).def -rd lefs=$(FLOW_LEFS) \
+	    -rd drc_file=$(FLOW_BUILD)/reports/detail_route.drc.rpt -rd png=$@ > $(FLOW_BUILD)/logs/route_image.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/route_image.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/logs/route_image.log
+
+route-image: $(FLOW_BUILD)/reports/route.png
 
 # ============================================================================
 # Hand-off views

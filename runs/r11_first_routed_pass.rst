@@ -53,6 +53,28 @@ for the pin density of a core at 62% utilization.
 Later stages
 ============
 
-Fill placement took 295 s. The final database, its extraction, the GDS, the hand-off views, the whole sign-off run
-and the own checks were still running when this record was written; their results are not part of it.
+Fill placement took 295 s, the final database with its extraction 544 s and the GDS 55 s. With the extracted
+parasitics at SS the final database's own report reads:
 
+.. code-block:: text
+
+   setup core_clk                 wns     -75.6 ps  tns     -1005.2 ps  failing 74
+   setup fabric_clk               wns    336.6 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns     -7.1 ps  tns       -54.2 ps  failing 15
+   hold  fabric_clk               wns     -7.9 ps  tns       -12.2 ps  failing 3
+
+The worst core path is the one of R09, from the input FIFO's read register into the ingest
+(``u_input_fifo.rd_data[50]`` to ``u_ingest._7352_``). These are the shorted wires' parasitics, so the figures only
+show the order of the misses.
+
+.. image:: r11_route.png
+   :width: 600
+   :alt: routed rizhao_htx of run R11 with the router's markers in red
+
+The picture (``make route-image``) shows the 16,781 markers in red over the routed block. They are spread over every
+dense region, the four lanes and the central band alike, rather than gathered at a few hot spots, so a local fix
+such as a keep-out would not clear them. More routing resource on M2 is needed: a larger reserve on M2 in global
+routing, a lower utilization, or fewer cells.
+
+The hand-off views, the whole sign-off run and the own checks of this database were still running when this record
+was written; their results are not part of it.

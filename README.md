@@ -6,11 +6,11 @@ round trip. Four decode lanes run the MQ and bit-plane decoders, and one shared 
 and MagRef passes. The block is built flat in ASAP7 on RVT and LVT cells only (no SLVT), with a 900 MHz core clock,
 a 600 MHz stream clock and nine SRAM macros.
 
-<img src="runs/r08_place.png" width="420" alt="placed rizhao_htx, run R08">
+<img src="runs/r11_route.png" width="420" alt="routed rizhao_htx, run R11, router markers in red">
 
-The picture shows the placement of run R08: the eight lane SRAMs along the north and south edges, each lane's logic
-as a compact block between its byte buffer and its coefficient buffer, and the ingest, pass table, encoder and
-assembler in the central band.
+The picture shows the routed block of run R11: the eight lane SRAMs along the north and south edges, the lanes' logic
+between them, the ingest, pass table, encoder and assembler in the central band, and in red the 16,781 violations
+that two detailed-routing passes left, spread over every dense region.
 
 ## Status
 
@@ -19,8 +19,9 @@ every run of the top-level testbench, meets the lane throughput goal and meets b
 corner without setup repair. For the first time the flow has run from global routing to a GDS and a whole `signoff
 run` in both modes (run R11, on the netlist of commit `524df4c`): detailed routing ran two passes in 2 h 35 min
 and left 16,781 violations, three fifths of them end-of-line rules on M2, where the reserve that global routing kept
-is too small for the pin density. The fill, final database, GDS and whole sign-off run of that layout had not ended
-when this status was written, so no sign-off verdict of a layout is recorded yet.
+is too small for the pin density. Fill, the final database with extraction and the GDS followed (core_clk −75.6 ps
+and hold −7.1 ps at SS on the shorted wires' parasitics). The whole sign-off run of that layout had not ended when
+this status was written, so no sign-off verdict of a layout is recorded yet.
 
 Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
 and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
@@ -53,7 +54,7 @@ The detailed-routing, GDS and sign-off figures come from run R11 (R09's global-r
 | Scan chains | 16, one on the fabric clock | 15 of 1,616 or 1,617 flops on `core_clk`, one of 819 on `fabric_clk`; every chain shifts | `make check-scan-shift`, run R07 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | at SS, core 599 ps of insertion and 99 ps of skew, fabric 351 ps and 83 ps | `make check-clock-tree`, run R09 | open |
 | Global routing | no overflow | no overflow, 27% of the M2 to M7 resources | run R14 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes of R09's database leave 16,781 violations, 60% on M2; GDS and sign-off of it not yet recorded | run R11 | open |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes of R09's database leave 16,781 violations, 60% on M2; GDS written; sign-off of it not yet recorded | run R11 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | the synthesized netlist of the frozen RTL passes 12 of 12 runs from all four starts; every run failed before the fix of `2c9a6fa` | `signoff run --only bench,gatesim`, scratch clone | met on the synthesized netlist, final netlist open |
 | Netlist equal to the RTL | every register proved | 25,684 of 25,684 with the synthesis of `6d87a44`, on the RTL before the freeze fix; 3,768 unmatched with the stock steps | `signoff run --only rtl`, scratch clone | open until run on the frozen RTL's layout |
 | SLVT cells | none | none in the global-routing database; 129,952 LVT and 30,456 RVT cells | `make check-vt-mix`, run R09 | met |
