@@ -76,5 +76,27 @@ dense region, the four lanes and the central band alike, rather than gathered at
 such as a keep-out would not clear them. More routing resource on M2 is needed: a larger reserve on M2 in global
 routing, a lower utilization, or fewer cells.
 
-The hand-off views, the whole sign-off run and the own checks of this database were still running when this record
-was written; their results are not part of it.
+Sign-off run
+============
+
+``signoff run signoff/rizhao_htx.toml -j 8 --record`` started on this database when the GDS was written. In the clone
+that ran it there is no locked copy to compare with, so its lock check is not applicable. The first checks to end:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 122 s
+   PASS  bench        16 of 16 items passed, 140 s
+   PASS  structure    6 of 6 items passed, 143 s
+   PASS  crossings    5 of 5 items passed, 440 s
+   PASS  coverage     6 of 6 items passed, 462 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  grid         7 of 7 items passed, 920 s
+   ERROR power        0 of 1 items passed, 930 s
+   ERROR ir           0 of 1 items passed, 930 s
+   FAIL  gatesim      0 of 24 items passed, 932 s
+
+Gate-level simulation fails every run on both netlists with a wrong status byte, and power and IR drop cannot run
+because their workload simulation of the final netlist fails the same way. That is the signed byte offset of the
+ingest's and the assembler's rotates, which commit ``2c9a6fa`` fixes; this layout predates the fix. The remaining
+checks, the hand-off views and the own checks were still running when this record was written.

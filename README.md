@@ -21,7 +21,9 @@ run` in both modes (run R11, on the netlist of commit `524df4c`): detailed routi
 and left 16,781 violations, three fifths of them end-of-line rules on M2, where the reserve that global routing kept
 is too small for the pin density. Fill, the final database with extraction and the GDS followed (core_clk −75.6 ps
 and hold −7.1 ps at SS on the shorted wires' parasitics). The whole sign-off run of that layout had not ended when
-this status was written, so no sign-off verdict of a layout is recorded yet.
+this status was written, so no verdict of a layout is recorded yet. Of its checks, size, design, bench, structure,
+crossings, coverage, equivalence and the supply grid had passed; gate-level simulation had failed, and power and IR
+drop could not run, all from the signed byte offset that the frozen RTL fixes.
 
 Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
 and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
