@@ -80,7 +80,8 @@ Sign-off run
 ============
 
 ``signoff run signoff/rizhao_htx.toml -j 8 --record`` started on this database when the GDS was written. In the clone
-that ran it there is no locked copy to compare with, so its lock check is not applicable. The first checks to end:
+that ran it there is no locked copy to compare with, so its lock check is not applicable. Its checks ended as below,
+with the time from the start of the run.
 
 .. code-block:: text
 
@@ -95,8 +96,45 @@ that ran it there is no locked copy to compare with, so its lock check is not ap
    ERROR power        0 of 1 items passed, 930 s
    ERROR ir           0 of 1 items passed, 930 s
    FAIL  gatesim      0 of 24 items passed, 932 s
+   FAIL  lvs          6 of 7 items passed, 1347 s
+   PASS  placement    4 of 4 items passed, 2085 s
+   PASS  mutants      2 of 2 items passed, 2401 s
+   PASS  macros       11 of 11 items passed, 2468 s
+   FAIL  drc          3 of 17 items passed, 2508 s
+   FAIL  electrical   12 of 19 items passed, 2632 s
+   PASS  parasitics   3 of 3 items passed, 2644 s
+   FAIL  slack        35 of 42 items passed, 2655 s
+   PASS  corners      11 of 11 items passed, 2656 s
+   PASS  exceptions   3 of 3 items passed, 4006 s
+   PASS  constrained  19 of 19 items passed, 4007 s
+   FAIL  clocks       14 of 16 items passed, 4008 s
+   PASS  sdc          21 of 21 items passed, 4008 s
+   FAIL  rtl          5 of 6 items passed, 4064 s
 
-Gate-level simulation fails every run on both netlists with a wrong status byte, and power and IR drop cannot run
-because their workload simulation of the final netlist fails the same way. That is the signed byte offset of the
-ingest's and the assembler's rotates, which commit ``2c9a6fa`` fixes; this layout predates the fix. The remaining
-checks, the hand-off views and the own checks were still running when this record was written.
+The misses and their causes:
+
+================ ======================================================================================================
+Check            Miss and cause
+================ ======================================================================================================
+gatesim          every run on both netlists has a wrong status byte: the signed byte offset that ``2c9a6fa`` fixes
+power, ir        the workload simulation of the final netlist fails for the same reason, so neither could run
+rtl              3,768 registers renamed, re-encoded or merged by the stock synthesis steps, which ``6d87a44`` replaces
+lvs              937 shorts, VDD to VSS among them, from the shorts that detailed routing left
+drc              14 of 17 rule groups, from the routing left unfinished (M4 and M5 bends and spacing among them)
+slack            setup at SS −75.6 ps on 74 endpoints (input FIFO read register to the ingest); hold at FF −31.0 ps on
+                 802 endpoints, since this flow repaired hold at SS only
+electrical       360 scan-enable pins at 0.186 ns of slew at SS against 0.15 ns; core_rst_n and m_axis_tready reach
+                 logic without a port buffer
+clocks           39 clock pins at 111 ps of slew at TT against 60 ps, the worst at the fabric tree's output registers
+================ ======================================================================================================
+
+The own checks on this database: scan shift passes through all 16 chains (25,567 flops, 1,714 shift cycles), the
+four-state reset simulation passes, no SLVT cell is in the database or the GDS, and the clock trees (core 608 ps of
+insertion and 87 ps of skew at SS, 372 ps and 66 ps at FF, fabric 328 ps and 45 ps at SS) and the utilization
+(62.1%) miss their targets. The hand-off views were all written: LEF, Liberty at SS, TT and FF (one corner a session),
+the routed netlist, SPEF and the SDC of both modes.
+
+The routing check (the technology LEF's rules over the whole layout, tile by tile) and the project checks after it
+(goals, faults, record, levels) had not ended when this record was written, so the run's verdict and its line in
+``runs/signoff.csv`` are not part of it. Without rows for these misses in the pending list the verdict can only be a
+fail; the rows are added for the frozen RTL's next layout.

@@ -20,10 +20,13 @@ corner without setup repair. For the first time the flow has run from global rou
 run` in both modes (run R11, on the netlist of commit `524df4c`): detailed routing ran two passes in 2 h 35 min
 and left 16,781 violations, three fifths of them end-of-line rules on M2, where the reserve that global routing kept
 is too small for the pin density. Fill, the final database with extraction and the GDS followed (core_clk −75.6 ps
-and hold −7.1 ps at SS on the shorted wires' parasitics). The whole sign-off run of that layout had not ended when
-this status was written, so no verdict of a layout is recorded yet. Of its checks, size, design, bench, structure,
-crossings, coverage, equivalence and the supply grid had passed; gate-level simulation had failed, and power and IR
-drop could not run, all from the signed byte offset that the frozen RTL fixes.
+and hold −7.1 ps at SS on the shorted wires' parasitics). In the whole sign-off run of that layout, 16 checks pass (size,
+design, bench, structure, crossings, coverage, equivalence, grid, placement, mutants, macros, parasitics, corners,
+exceptions, constraints and SDC). Gate-level simulation, power and IR drop fail or cannot run on the signed
+byte offset that the frozen RTL fixes, the RTL comparison on the stock synthesis steps that `6d87a44` replaces, DRC,
+LVS and routing on the unfinished routing, and slack, electrical and clocks on hold repaired at SS only, the
+scan-enable tree's slew and two unbuffered ports. The routing check had not ended when this status was written, so
+the run's verdict is not recorded; each miss stands in `signoff/pending` with its figure and cause.
 
 Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
 and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
@@ -35,7 +38,7 @@ flow has not yet been run through routing with them.
 The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone, where the lock was not compared) and the placement, clock-tree and global-routing figures from run R14, a clean clone of `6d87a44` through `make global-route`.
 The detailed-routing, GDS and sign-off figures come from run R11 (R09's global-routing database, scripts of
-`b85da9a`), and the scan and clock-tree checks from runs R07 and R09.
+`b85da9a`), with the own checks on its final database.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -53,14 +56,14 @@ The detailed-routing, GDS and sign-off figures come from run R11 (R09's global-r
 | Timing after the clock trees | setup met at SS, hold at FF | after global routing core −15.8 ps (5 endpoints), fabric +143.5 ps; hold at FF −42.5 ps on 340 endpoints | run R14 | open |
 | Utilization | 52% | 58.4% placed, 63.6% with clock trees | run R14 | open |
 | Outline | 1.25 to 1 | 232.2 um by 185.76 um | floorplan check | met |
-| Scan chains | 16, one on the fabric clock | 15 of 1,616 or 1,617 flops on `core_clk`, one of 819 on `fabric_clk`; every chain shifts | `make check-scan-shift`, run R07 | met |
-| Clock trees | insertion at most 350 ps, skew at most 80 ps | at SS, core 599 ps of insertion and 99 ps of skew, fabric 351 ps and 83 ps | `make check-clock-tree`, run R09 | open |
+| Scan chains | 16, one on the fabric clock | 16 chains of 819 to 1,650 flops, 25,567 in all, each shifts through the routed netlist in 1,714 cycles | `make check-scan-shift`, run R11 | met |
+| Clock trees | insertion at most 350 ps, skew at most 80 ps | core 608 ps and 87 ps at SS, 372 ps and 66 ps at FF; fabric 328 ps and 45 ps at SS; extracted parasitics | `make check-clock-tree`, run R11 | open |
 | Global routing | no overflow | no overflow, 27% of the M2 to M7 resources | run R14 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes of R09's database leave 16,781 violations, 60% on M2; GDS written; sign-off of it not yet recorded | run R11 | open |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes of R09's database leave 16,781 violations, 60% on M2; GDS written; DRC 14 of 17 rule groups and LVS (937 shorts) fail; IR drop not computed (power needs the workload, which fails on the pre-freeze netlist) | run R11 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | the synthesized netlist of the frozen RTL passes 12 of 12 runs from all four starts; every run failed before the fix of `2c9a6fa` | `signoff run --only bench,gatesim`, scratch clone | met on the synthesized netlist, final netlist open |
 | Netlist equal to the RTL | every register proved | 25,684 of 25,684 with the synthesis of `6d87a44`, on the RTL before the freeze fix; 3,768 unmatched with the stock steps | `signoff run --only rtl`, scratch clone | open until run on the frozen RTL's layout |
-| SLVT cells | none | none in the global-routing database; 129,952 LVT and 30,456 RVT cells | `make check-vt-mix`, run R09 | met |
-| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges, on the synthesized netlist of `80869ba` | `make check-four-state`, run R07 | met |
+| SLVT cells | none | none in the routed database or the GDS | `make check-vt-mix`, `make check-slvt-gds`, run R11 | met |
+| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges, on the synthesized netlist of R11 | `make check-four-state`, run R11 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 25.5 minutes, from a clean clone of `868449a` with an empty `HOME` | `.ci/run` | met, time open |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
@@ -69,9 +72,11 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 ### Known weaknesses
 
-- Detailed routing of the flat block is the slowest stage by far: its first pass takes over an hour at eleven threads
-  and leaves 84,145 violations (run R11). Their cause has not yet been read from the marker map, and no pass count
-  that would clear them fits a working session.
+- Detailed routing of the flat block is the slowest stage by far: each pass takes over an hour at eleven threads, and
+  two passes leave 16,781 violations, 60% of them on M2 and spread over every dense region (run R11). No pass count
+  that would clear them fits a working session, so M2 must get more resource first.
+- The scan-enable buffer tree drives groups of 24 flops and reaches 0.186 ns of slew at SS against 0.15 ns, and two
+  inputs (core_rst_n, m_axis_tready) reach logic without a port buffer (run R11).
 - The clock trees miss both targets, the core tree's insertion by about 250 ps at SS. The clock gates' clock pins sit
   early in the tree, which also shortens every path into a gate's enable. The core tree's 99 ps of skew is the likely
   driver of hold repair: 13,485 buffers at SS and FF still left 418 endpoints short at FF (run R12).
