@@ -65,7 +65,7 @@ The detailed-routing, GDS and sign-off figures come from run R11 (R09's global-r
 | SLVT cells | none | none in the routed database or the GDS | `make check-vt-mix`, `make check-slvt-gds`, run R11 | met |
 | Four-state reset | no unknown control output after reset | none in 3,212 sampled edges, on the synthesized netlist of R11 | `make check-four-state`, run R11 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 25.5 minutes, from a clean clone of `868449a` with an empty `HOME` | `.ci/run` | met, time open |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 25.5 minutes, from a clean clone of `868449a` with an empty `HOME`; 9 of 9 again on a clean clone of `bfbe07c` (`make test`, three sign-off cores beside other runs, so not timed) | `.ci/run` | met, time open |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
