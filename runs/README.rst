@@ -14,8 +14,8 @@ clean clone of ``b325e4a``, R05 and R07 on a clean clone with the RTL of ``80869
 placed database of R04, R08 on a clean clone of ``524df4c``, timed with the scan-enable bound of ``ac1791f``, and R09 on R08's placement
 with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts of ``a3b07cb``, R13 on a clean clone of ``a3b07cb`` with the
 RTL fix of ``2c9a6fa``, and R14 on a clean clone of ``6d87a44``, whose synthesis keeps every register. From R06 on, the timing after the clock trees is with propagated clocks, and the figures of
-R06 are those of its global routing. The hold of R12 and R14 is at FF, the others' at SS . R11 took R09's global-routing database through detailed routing with the scripts of ``b85da9a``; its timing waits
-for the extracted final database. R10 was a trial of the repair order on R09's stitched database, stopped in
+R06 are those of its global routing. The hold of R12 and R14 is at FF, the others' at SS . R11 took R09's global-routing database through detailed routing with the scripts of ``b85da9a``, and its figures are
+those of the router; its sign-off figures, written by ``signoff run --record``, are in ``signoff.csv``. R10 was a trial of the repair order on R09's stitched database, stopped in
 global routing; it has a record but no row.
 
 ===== ============================ ========== ============== ========== ========== ====== ======= ================

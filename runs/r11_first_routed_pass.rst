@@ -134,7 +134,19 @@ insertion and 87 ps of skew at SS, 372 ps and 66 ps at FF, fabric 328 ps and 45 
 (62.1%) miss their targets. The hand-off views were all written: LEF, Liberty at SS, TT and FF (one corner a session),
 the routed netlist, SPEF and the SDC of both modes.
 
-The routing check (the technology LEF's rules over the whole layout, tile by tile) and the project checks after it
-(goals, faults, record, levels) had not ended when this record was written, so the run's verdict and its line in
-``runs/signoff.csv`` are not part of it. Without rows for these misses in the pending list the verdict can only be a
-fail; the rows are added for the frozen RTL's next layout.
+The last checks and the verdict:
+
+.. code-block:: text
+
+   FAIL  routing      3 of 32 items passed, 6112 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rizhao_htx (not signed off): 17 passed; failed: gatesim, rtl, routing, power, ir, drc, lvs, slack,
+   clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The routing check fails 29 of its 32 rule items on the wires that detailed routing left unfinished (cut spacing on V3
+and V4, cut shorts and the end-of-line rules among them). The run took 102 minutes. Its pending list then had no rows
+for these checks, so the verdict is a fail; they are listed now, each with its figure and cause. ``runs/signoff.csv``
+holds the figures that this run wrote with ``--record``.

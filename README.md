@@ -20,13 +20,14 @@ corner without setup repair. For the first time the flow has run from global rou
 run` in both modes (run R11, on the netlist of commit `524df4c`): detailed routing ran two passes in 2 h 35 min
 and left 16,781 violations, three fifths of them end-of-line rules on M2, where the reserve that global routing kept
 is too small for the pin density. Fill, the final database with extraction and the GDS followed (core_clk −75.6 ps
-and hold −7.1 ps at SS on the shorted wires' parasitics). In the whole sign-off run of that layout, 16 checks pass (size,
+and hold −7.1 ps at SS on the shorted wires' parasitics). In the whole sign-off run of that layout, 17 checks pass (size,
 design, bench, structure, crossings, coverage, equivalence, grid, placement, mutants, macros, parasitics, corners,
-exceptions, constraints and SDC). Gate-level simulation, power and IR drop fail or cannot run on the signed
+exceptions, constraints, SDC and goals). Gate-level simulation, power and IR drop fail or cannot run on the signed
 byte offset that the frozen RTL fixes, the RTL comparison on the stock synthesis steps that `6d87a44` replaces, DRC,
 LVS and routing on the unfinished routing, and slack, electrical and clocks on hold repaired at SS only, the
-scan-enable tree's slew and two unbuffered ports. The routing check had not ended when this status was written, so
-the run's verdict is not recorded; each miss stands in `signoff/pending` with its figure and cause.
+scan-enable tree's slew and two unbuffered ports. The run ended `SIGNOFF FAIL` after 102 minutes, since its pending list did
+not yet name these checks; each miss now stands in `signoff/pending` with its figure and cause, and the run's figures
+are in `runs/signoff.csv`.
 
 Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
 and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
