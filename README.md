@@ -24,12 +24,13 @@ and hold −7.1 ps at SS on the shorted wires' parasitics). In the whole sign-of
 design, bench, structure, crossings, coverage, equivalence, grid, placement, mutants, macros, parasitics, corners,
 exceptions, constraints, SDC and goals). Gate-level simulation, power and IR drop fail or cannot run on the signed
 byte offset that the frozen RTL fixes, the RTL comparison on the stock synthesis steps that `6d87a44` replaces, DRC,
-LVS and routing on the unfinished routing, and slack, electrical and clocks on hold repaired at SS only, the
-scan-enable tree's slew and two unbuffered ports. The run ended `SIGNOFF FAIL` after 102 minutes, since its pending list did
+LVS and routing (29 of 32 rule items) on the unfinished routing, slack on hold repaired at SS only and a setup miss
+of 76 ps into the ingest, electrical on the scan-enable tree's slew and two unbuffered ports, and clocks on 39 clock
+pins over the slew limit at TT. The run ended `SIGNOFF FAIL` after 102 minutes, since its pending list did
 not yet name these checks; each miss now stands in `signoff/pending` with its figure and cause, and the run's figures
 are in `runs/signoff.csv`.
 
-Two faults that only the sign-off command's gate-level checks could see were found on the way and fixed. The ingest
+Two faults that only the sign-off command's netlist checks could see were found on the way and fixed. The ingest
 and the assembler selected bytes with a signed offset that synthesis reads as X, so every record of the synthesized
 netlist carried a wrong status (fixed in `2c9a6fa`, which is why the RTL is frozen there and not at `524df4c`). And the
 stock synthesis steps renamed, re-encoded or merged 3,768 registers, so that the netlist could not be proved equal to
