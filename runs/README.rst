@@ -40,10 +40,11 @@ R13   placement, no setup repair   +59        0              +14        n/a     
 R14   global routing               −16        −29            −43        0          n/a    63.6%   21,449
 R15   detailed routing, sign-off   −1.4       −1.4           −36.8      0          18,929 63.6%   21,449
 R16   global routing               −1.2       −2.0           −71        0          n/a    63.3%   21,309
+R18   global routing               −25.0      −118.3         −59        0          n/a    63.2%   21,150
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
-is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08, +320 ps in R09, +108 ps in R12, +481 ps in R13, +144 ps in R14 (+354 ps placed), +182 ps in R15 and +216 ps in R16. R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
+is wirelength-driven and unrepaired, +91 ps in R04, +109 ps in R05, −193 ps in R06, −337 ps in R07, +388 ps in R08, +320 ps in R09, +108 ps in R12, +481 ps in R13, +144 ps in R14 (+354 ps placed), +182 ps in R15, +216 ps in R16 and +146 ps in R18. R03's netlist met both clocks before placement (+71 ps core, +138 ps fabric).
 
 ========== ====================================== ==============================================================
 Record     Run                                    Decided
@@ -64,4 +65,5 @@ Record     Run                                    Decided
 ``r15``    routing and sign-off of the frozen RTL ``make signoff`` ends ``SIGNOFF OPEN``; routing remains
 ``r16``    chain order, leaf cuts, port buffers   2,332 fewer hold buffers; setup met within 2 ps at global routing
 ``r17``    routing reserve on M2 and M3           60% on M2 and 45% on M3, 41% of M2's demand moved up
+``r18``    clean rebuild to global routing        the reserve costs 24 ps of setup; detailed routing next
 ========== ====================================== ==============================================================

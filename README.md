@@ -34,7 +34,7 @@ The flow of commit `f0f2052` answers the slew and port findings and saves 2,332 
 clock arrival once the trees are built. It has been run through global routing (run R16: −1.2 ps on the core clock,
 no overflow, 159,903 cells) but not yet routed or signed off, so the figures below for routing and sign-off are R15's.
 Global routing now also keeps 60% of M2 and 45% of M3 in reserve (`093393f`, run R17), which moved 41% of M2's
-global demand to the upper layers; it has not yet been routed in detail.
+global demand to the upper layers. Run R18 rebuilt the frozen RTL from a clean clone of `dc89983` on a new machine through global routing with that reserve: no overflow, M2 at 56.6% of its tracks, core clock −25.0 ps on 9 endpoints and fabric clock +145.8 ps at SS, hold at FF −59.3 ps on 259 core endpoints on estimated parasitics, 159,774 cells (runs/r18_clean_rebuild.rst). It has not yet been routed in detail: the detailed router's first three passes rip up every net over the whole die, and a schedule that follows the first pass with passes limited to the violations' nets is the next step, not yet run.
 
 The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15's sign-off run.
@@ -57,7 +57,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Outline | 1.25 to 1 | 232.2 um by 185.76 um | floorplan check | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R15 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | core 644 ps and 138 ps at SS, 395 ps and 82 ps at FF over 25,019 sinks; fabric 359 ps and 95 ps at SS; extracted parasitics | `make check-clock-tree`, run R15 | open |
-| Global routing | no overflow | no overflow, 27% of the M2 to M7 resources (R14, routed in R15); 28% in R16 | runs R14, R16 | met |
+| Global routing | no overflow | no overflow, 27% of the M2 to M7 resources (R14, routed in R15); 28% in R16; 36% with the larger M2 and M3 reserve in R18 | runs R14, R16, R18 | met |
 | Detailed routing, GDS, IR drop, DRC, LVS | per the specification | two routing passes leave 18,929 violations, 61% on M2; GDS written; DRC 11 of 14 rule groups and LVS (1,147 shorts) fail; IR drop 1.1% on VDD, within 3% | run R15 | open |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 22 checks pass, 6 open, each on the pending list | `make signoff`, run R15 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
