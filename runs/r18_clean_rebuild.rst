@@ -53,6 +53,7 @@ Next
 
 The detailed router runs its first three passes over the whole die with every net ripped up in each worker, and only
 from the fourth pass on does it rip up only the nets of its violations. R11 and R15 stopped after two passes, each
-over an hour, so they never reached that cheaper mode. The router's single-step interface (``detailed_route
--single_step_dr`` with ``step_dr``) can follow the first pass with passes limited to the violations' nets; that
-schedule is the next change to try on this database. It has not been run.
+over an hour, so they never reached that cheaper mode. The router's single-step interface (``detailed_route -single_step_dr`` with ``step_dr``)
+follows the first pass with passes limited to the violations' nets; the detailed-routing stage now uses it
+(flow/README.rst, section on routing). It has been run on the flow's small ``gcd`` example only, not yet on this
+database.

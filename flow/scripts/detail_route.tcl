@@ -23,7 +23,32 @@ set route_options [list \
     -droute_end_iter      [expr {$route_iterations - 1}] \
     -output_drc           $build_dir/reports/detail_route.drc.rpt \
     -verbose 1]
-detailed_route {*}$route_options
+
+# The router's default schedule rips up every net of each worker over the whole die in its
+# first three passes, each over an hour on this block (runs R11 and R15), and only then turns to
+# the nets of its violations. This schedule keeps the first pass and follows it with passes that
+# rip up only the violations' nets, in worker sizes and costs that grow as progress slows. Each
+# step is: worker size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
+# decay, rip-up mode (0 violations' nets, 1 every net, 2 nets near violations), follow guides.
+# The router skips the steps left once no violation remains.
+set route_schedule {
+    {7  0 3   8   0   8 0.95 1 1}
+    {5 -5 3   8   8   8 0.95 0 1}
+    {5 -2 4   8   8   8 0.95 0 1}
+    {5 -3 6   8   8  16 0.95 0 0}
+    {7 -4 8  64  64  64 0.95 2 0}
+    {7 -5 8  32  64  32 0.95 0 0}
+    {9 -6 8 256 256 256 0.99 2 0}
+    {5 -2 8  32  32  32 0.95 0 0}
+}
+proc route_by_schedule {options schedule passes} {
+    detailed_route {*}$options -single_step_dr
+    foreach step [lrange $schedule 0 [expr {$passes - 1}]] {
+        drt::step_dr {*}$step
+    }
+    drt::step_end
+}
+route_by_schedule $route_options $route_schedule $route_iterations
 
 # ============================================================================
 # Antennas

@@ -34,7 +34,7 @@ The flow of commit `f0f2052` answers the slew and port findings and saves 2,332 
 clock arrival once the trees are built. It has been run through global routing (run R16: −1.2 ps on the core clock,
 no overflow, 159,903 cells) but not yet routed or signed off, so the figures below for routing and sign-off are R15's.
 Global routing now also keeps 60% of M2 and 45% of M3 in reserve (`093393f`, run R17), which moved 41% of M2's
-global demand to the upper layers. Run R18 rebuilt the frozen RTL from a clean clone of `dc89983` on a new machine through global routing with that reserve: no overflow, M2 at 56.6% of its tracks, core clock −25.0 ps on 9 endpoints and fabric clock +145.8 ps at SS, hold at FF −59.3 ps on 259 core endpoints on estimated parasitics, 159,774 cells (runs/r18_clean_rebuild.rst). It has not yet been routed in detail: the detailed router's first three passes rip up every net over the whole die, and a schedule that follows the first pass with passes limited to the violations' nets is the next step, not yet run.
+global demand to the upper layers. Run R18 rebuilt the frozen RTL from a clean clone of `dc89983` on a new machine through global routing with that reserve: no overflow, M2 at 56.6% of its tracks, core clock −25.0 ps on 9 endpoints and fabric clock +145.8 ps at SS, hold at FF −59.3 ps on 259 core endpoints on estimated parasitics, 159,774 cells (runs/r18_clean_rebuild.rst). It has not yet been routed in detail: the detailed router's first three passes rip up every net over the whole die, so the stage now follows the first pass with passes limited to the violations' nets (tried on the flow's small example only; not yet run on this block).
 
 The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15's sign-off run.
