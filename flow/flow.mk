@@ -134,6 +134,14 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 
 cts: $(FLOW_BUILD)/cts.odb
 
+# One clock tree form on the stitched database, outside the chain, reported at SS and FF on
+# placement parasitics (flow/scripts/clock_probe.tcl): CLOCK_FORM is builder, restructured or
+# planned. Its log is build/flow/logs/clock_probe_<form>.log.
+CLOCK_FORM ?= builder
+.PHONY: clock-probe
+clock-probe: $(FLOW_BUILD)/stitch.odb
+	$(call flow_run,clock_probe_$(CLOCK_FORM),env CLOCK_FORM=$(CLOCK_FORM) $(FLOW_ROUTE) $(FLOW_SCRIPTS)/clock_probe.tcl)
+
 # ============================================================================
 # Routing
 # ============================================================================

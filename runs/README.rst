@@ -75,4 +75,5 @@ Record     Run                                    Decided
 ``r19``    outline at 52%, placement, tree probes the placer's own buffers must not be kept; tree attempt 1
 ``r20``    routing trial of the 52% outline       the stepped schedule converges (112 left); clock rule off M5
 ``r21``    clean run of the late-round placement  placement meets the clock; repairs end; 52.8% with trees
+``r22``    clock-tree attempts 2 and 3 (probes)   neither improves the insertion delay; attempt 1 stays
 ========== ====================================== ==============================================================
