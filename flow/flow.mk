@@ -147,7 +147,8 @@ clock-probe: $(FLOW_BUILD)/stitch.odb
 # ============================================================================
 
 $(FLOW_BUILD)/global_route/inputs.sha: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                                       $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock.tcl FORCE
+                                       $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock.tcl \
+                                       $(FLOW_SCRIPTS)/hold.tcl FORCE
 	$(call flow_stamp,$(FLOW_SETUP_PASSES) $(FLOW_GLOBAL_ROUTE_REPAIR))
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route/inputs.sha
@@ -170,7 +171,7 @@ FLOW_ECO         ?=
 FLOW_FILL_SOURCE := $(if $(FLOW_ECO),eco,detail_route)
 
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                              $(FLOW_SCRIPTS)/eco.tcl FORCE
+                              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha

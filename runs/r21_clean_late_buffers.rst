@@ -1,11 +1,12 @@
-======================================================
-R21 clean run of the late-round placement, in progress
-======================================================
+=========================================
+R21 clean run of the late-round placement
+=========================================
 
 R21 is a clean clone of ``fef7762`` built with ``make detail-route`` from an empty build folder at twelve threads:
 the 52% outline, placement keeping only the placer's late-round buffers, the clock trees of attempt 1, the doubled
-clock rule on M6 and M7 only and all eight routing passes. This record holds the stages that finished before the end
-of the session; detailed routing had started and was not recorded.
+clock rule on M6 and M7 only and all eight routing passes. The stages up to global routing ran in one session; detailed routing,
+which had started when that session ended, ran again from the global-routing database in the next, and the later
+stages followed there.
 
 ============ ========= ============
 Stage        run time  peak memory
@@ -16,6 +17,7 @@ placement    3,387 s   3.6 GB
 stitching    47 s      1.6 GB
 clock trees  731 s     3.9 GB
 global route 696 s     5.9 GB
+detail route 4,499 s   26.0 GB
 ============ ========= ============
 
 The placement report confirms the probe of R20's record from a clean build.
@@ -43,3 +45,27 @@ Global routing ended without overflow at 30.3% of the M2 to M7 resources with 1.
 the flow's two-corner report, 224.9 to 487.1 ps on the core clock and 115.7 to 308.4 ps on the fabric clock, the
 latest core sink a lane 0 stripe-map flop. Hold at FF after global routing (fabric −58.3 ps on 177 endpoints too) is
 what the ECO stage after detailed routing has to repair.
+
+Detailed routing
+----------------
+
+The stepped schedule took the first pass's 64,060 violations to 16 after its eight passes, in 75 minutes at twelve
+threads (pin access 6 minutes, then passes of 21.5, 25.1, 10.3, 4.8, 3.4 minutes and three of 17 s). Against run
+R20 (112 left after six passes), the doubled clock rule off M5 removed the 108 Rect Only markers on clock wires.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 64060.
+   [INFO DRT-0199]   Number of violations = 6441.
+   [INFO DRT-0199]   Number of violations = 1457.
+   [INFO DRT-0199]   Number of violations = 553.
+   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 16.
+   detail_route: 16 violations left
+
+The 16 are six M2 end-of-line keep-outs at flop pins, six M3 spacing markers and four M3 shorts against the VDD and
+VSS rails, each between a signal or leaf clock wire and a rail. The last three passes changed nothing, so more passes
+of the same kind would not clear them. The antenna check found no violation (the kit's technology LEF holds no
+antenna rules). The stage's own report, on placement parasitics, reads setup met on both clocks (core +23.8 ps).

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 
 # The resizer routes every changed net again before it reads its parasitics. Slew and setup are
 # repaired here; hold repair of 1,444 endpoints had not ended its first pass after 45 minutes
-# (run R12), so hold stays as the clock-tree stage left it.
+# (run R12), so hold is taken by delay cells after it (below).
 # FLOW_GLOBAL_ROUTE_REPAIR=0 leaves the repair out of one run, such as a routing trial: on run
 # R20 its repair_design had not finished a tenth of 168,212 nets after 40 minutes.
 if {[info exists ::env(FLOW_SETUP_PASSES)] && $::env(FLOW_SETUP_PASSES) ne ""} {
@@ -60,6 +60,30 @@ if {$global_route_repair} {
     global_route -end_incremental -verbose \
         -congestion_report_file $build_dir/reports/global_route.incremental.rpt
 }
+
+# ============================================================================
+# Hold on the global-routing parasitics
+# ============================================================================
+
+# The clock-tree stage repairs hold on placement parasitics; on global-routing parasitics run R21
+# then missed hold at FF by up to 70.2 ps on 1,731 core endpoints (51.1 ps on 1,557 once routed
+# and extracted). Delay cells go in front of the failing endpoints here, before detailed
+# routing, so that the router places and routes them with every other net (flow/scripts/hold.tcl).
+source flow/scripts/hold.tcl
+set grt_hold_margin_ps     5
+set grt_setup_reserve_ps   60
+set grt_hold_cell          HB2xp67_ASAP7_75t_L
+set grt_hold_rounds        4
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+insert_hold_cells $grt_hold_margin_ps $grt_setup_reserve_ps $grt_hold_cell $grt_hold_rounds grt_hold
+foreach pattern $dont_use_place {
+    set_dont_use [get_lib_cells $pattern]
+}
+detailed_placement
+global_route -end_incremental -verbose \
+    -congestion_report_file $build_dir/reports/global_route.hold.rpt
 
 check_placement -verbose
 global_connect

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# hold.tcl - delay cells in front of the endpoints that miss hold
+# ----------------------------------------------------------------------------
+# Sourced by the global-routing stage (on its parasitics, before detailed routing) and by the
+# ECO stage (on extracted parasitics of the routed block).
+#
+# repair_timing estimates every net's parasitics again before it starts, which hid the extracted
+# misses of the routed block (1,648 endpoints at -31 ps looked repaired after 11 changes), and on
+# the global-routing parasitics of 1,444 endpoints it had not ended its first pass after 45
+# minutes (run R12). A delay cell is put in front of each failing endpoint instead, and the timing
+# read again, for a few rounds. An endpoint keeps at least setup_reserve ps of setup slack; one
+# with less is left and listed.
+
+proc hold_misses {margin} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        lappend misses $pin [get_property $path slack]
+    }
+    return $misses
+}
+
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Returns the number of cells added. prefix names the cells and nets (prefix_N, prefix_net_N).
+proc insert_hold_cells {margin setup_reserve cell rounds prefix} {
+    unset_dont_use [get_lib_cells $cell]
+    set added 0
+    set skipped [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set misses [hold_misses $margin]
+        puts "hold: round $round, [expr {[llength $misses] / 2}] endpoints under $margin ps of hold slack"
+        if {![llength $misses]} break
+        set placed 0
+        foreach {pin slack} $misses {
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_reserve} {
+                dict set skipped [get_full_name $pin] [format "hold %.1f ps, setup %.1f ps" $slack $setup]
+                continue
+            }
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [pin_location $pin] \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            incr added
+            incr placed
+        }
+        if {!$placed} break
+    }
+    set left [expr {[llength [hold_misses $margin]] / 2}]
+    puts "hold: $added delay cells added; $left endpoints still under $margin ps, [dict size $skipped] of them left for lack of setup slack"
+    dict for {pin text} $skipped { puts "hold: left $pin ($text)" }
+    return $added
+}
