@@ -157,7 +157,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route/inputs.sha
 global-route: $(FLOW_BUILD)/global_route.odb
 
 $(FLOW_BUILD)/detail_route/inputs.sha: $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                                       $(FLOW_SCRIPTS)/detail_route.tcl FORCE
+                                       $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/hold.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
@@ -165,17 +165,12 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
 
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
-# Hold repair on the routed block. It is left out of the chain unless FLOW_ECO is set, since its
-# routing pass covers the whole die and takes over an hour (run R15).
-FLOW_ECO         ?=
-FLOW_FILL_SOURCE := $(if $(FLOW_ECO),eco,detail_route)
+# Hold ECO on the routed block: the detailed-routing stage runs it in the router's own session and
+# writes eco.odb after detail_route.odb (flow/scripts/detail_route.tcl).
+FLOW_FILL_SOURCE := eco
 
-$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold.tcl FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
-	$(call flow_run,eco,$(FLOW_ROUTE) $(FLOW_SCRIPTS)/eco.tcl)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb
+	@test -f $@ || { echo "eco: $@ missing; the detailed-routing stage writes it"; exit 1; }
 
 eco: $(FLOW_BUILD)/eco.odb
 

@@ -85,3 +85,75 @@ set output [open $build_dir/reports/detail_route.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
 close $output
 puts "detail_route: $violations violations left"
+
+# ============================================================================
+# Hold ECO on extracted parasitics, in the router's own session
+# ============================================================================
+
+# The global-routing stage has put delay cells in front of the hold misses on its parasitics;
+# what still misses on extracted parasitics gets one more here. The ECO runs in this session
+# because the router routes only the nets that changed when it is called again in the session
+# that routed the block; a new session's router took every net up again from its guides (run R21:
+# 2,166,835 violations at 40% of the first pass of a separate ECO stage, stopped).
+set eco_hold_margin_ps   5
+set eco_setup_reserve_ps 60
+set eco_delay_cell       HB2xp67_ASAP7_75t_L
+set eco_rounds           4
+set eco_route_iterations 2
+
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $eco_dir/routed.spef
+}
+stage_report eco_routed
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell $eco_rounds eco_hold]
+if {$added > 0} {
+    # Every cell that was there before is locked, so that only the new cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -verbose
+    global_connect
+    detailed_route -droute_end_iter [expr {$eco_route_iterations - 1}] \
+        -output_drc $build_dir/reports/eco.drc.rpt -verbose 1
+    if {![design_is_routed]} { stage_error "nets are left unrouted after the ECO" }
+} else {
+    global_route -end_incremental
+    file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
+    puts "eco: no endpoint left under $eco_hold_margin_ps ps of hold slack; the routed block is kept"
+}
+
+write_db $build_dir/eco.odb
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $eco_dir/eco.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $eco_dir/eco.spef
+}
+stage_report eco
+set drc_file [open $build_dir/reports/eco.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+set output [open $build_dir/reports/eco.rpt a]
+puts $output [format "%-16s %d" drc_violations $violations]
+close $output
+puts "eco: $added delay cells, $violations violations left"
