@@ -69,3 +69,28 @@ The 16 are six M2 end-of-line keep-outs at flop pins, six M3 spacing markers and
 VSS rails, each between a signal or leaf clock wire and a rail. The last three passes changed nothing, so more passes
 of the same kind would not clear them. The antenna check found no violation (the kit's technology LEF holds no
 antenna rules). The stage's own report, on placement parasitics, reads setup met on both clocks (core +23.8 ps).
+
+Extracted timing and the separate ECO stage
+-------------------------------------------
+
+The ECO stage of ``fef7762`` (``make eco``) extracted the routed block and read it at SS and FF before its repair:
+
+.. code-block:: text
+
+   stage            eco_routed
+   setup core_clk                 wns      10.9 ps  tns         0.0 ps  failing 0
+   setup fabric_clk               wns     269.6 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns     -51.1 ps  tns    -21579.7 ps  failing 1557
+   hold  fabric_clk               wns     -46.3 ps  tns     -1826.0 ps  failing 167
+
+Setup is met on both clocks on extracted parasitics. The stage then added 3,507 delay cells in four rounds (2,246,
+1,043, 206 and 12 endpoints under 5 ps of hold slack), left no endpoint for lack of setup slack, moved no existing
+cell, and sent 4,918 changed nets to incremental global routing. Its detailed router, in a new session, then took
+every net up again from its guides: its first pass had 2,166,835 violations at 40% and 34.8 GB after 10 minutes,
+and the run was stopped. The same router on the unchanged routed block, in a new session with one pass
+(``detailed_route -droute_end_iter 0``), kept the routing (4 violations at 30% of the pass, after 7 minutes of pin
+access and 5 minutes of routing; stopped there), so the damage came from the stage's own steps between reading and
+routing (removing the changed nets' wires, incremental global routing), not from reading a routed block; which of
+the two caused it was not isolated. Hold is therefore taken before detailed routing from now on, on
+global-routing parasitics, and the ECO for what remains runs in the detailed router's own session (``41da0ca``); run
+R23 continues R21 from global routing with both.
