@@ -37,9 +37,12 @@ proc insert_hold_cells {margin setup_reserve cell rounds prefix} {
         set misses [hold_misses $margin]
         puts "hold: round $round, [expr {[llength $misses] / 2}] endpoints under $margin ps of hold slack"
         if {![llength $misses]} break
+        # Setup slack is read for every miss before any cell goes in, since each insertion makes the
+        # next read time the block again (with global-routing parasitics, routing the changed nets).
+        set setups {}
+        foreach {pin slack} $misses { lappend setups [get_property $pin slack_max] }
         set placed 0
-        foreach {pin slack} $misses {
-            set setup [get_property $pin slack_max]
+        foreach {pin slack} $misses setup $setups {
             if {$setup < $setup_reserve} {
                 dict set skipped [get_full_name $pin] [format "hold %.1f ps, setup %.1f ps" $slack $setup]
                 continue
