@@ -123,6 +123,23 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - Mutant survivors that a test could still reach, and one believed equivalent without proof, are listed in
   `tb/README.rst`.
 
+## Hand-off views
+
+`make signoff` builds every view from a clean checkout before it runs the sign-off; each can also be made alone.
+Paths are under `build/flow/` unless given in full.
+
+| View | Make target | Path |
+|---|---|---|
+| GDS (standard cells merged from the kit; the SRAM macros stay abstract) | `make gds` | `final/rizhao_htx.gds` |
+| LEF abstract with pins, obstructions and the M8/M9 grid | `make lef` | `views/rizhao_htx.lef` |
+| Liberty timing models at SS, TT and FF (func mode) | `make liberty` | `views/rizhao_htx_ss.lib`, `_tt.lib`, `_ff.lib` |
+| Routed netlist (without fill and taps) | `make netlist` | `final/rizhao_htx.v` |
+| SPEF of the routed block | `make spef` | `final/rizhao_htx.spef` |
+| SDC of each mode | `make sdc` | `views/rizhao_htx.func.sdc`, `views/rizhao_htx.shift.sdc` |
+| Cell lists (RVT and LVT only, SLVT refused) | `make setup` | `setup/cells.tcl`, from `flow/scripts/cell_lists.tcl` |
+| Vt mix, clock-tree and SLVT reports | `make own-checks` | `build/checks/vt_mix.rpt`, `build/checks/clock_tree_SS.rpt` (and `_TT`, `_FF`), `build/checks/slvt-gds.log` |
+| Clock insertion per corner for the chip's clock budget | `make clock-latency` | `build/checks/clock_latency_*.rpt` |
+
 ## Documents
 
 | Document | Content |
