@@ -75,9 +75,9 @@ set grt_setup_reserve_ps   60
 set grt_hold_cell          HB2xp67_ASAP7_75t_L
 set grt_hold_rounds        4
 
-estimate_parasitics -global_routing
 global_route -start_incremental
-insert_hold_cells $grt_hold_margin_ps $grt_setup_reserve_ps $grt_hold_cell $grt_hold_rounds grt_hold
+insert_hold_cells $grt_hold_margin_ps $grt_setup_reserve_ps $grt_hold_cell $grt_hold_rounds grt_hold \
+    {estimate_parasitics -global_routing} {estimate_parasitics -placement}
 foreach pattern $dont_use_place {
     set_dont_use [get_lib_cells $pattern]
 }

@@ -29,11 +29,17 @@ proc pin_location {pin} {
 }
 
 # Returns the number of cells added. prefix names the cells and nets (prefix_N, prefix_net_N).
-proc insert_hold_cells {margin setup_reserve cell rounds prefix} {
+# refresh, where given, is run before the misses of each round are read (the parasitics they are
+# judged on), and insert before the round's cells go in: on global-routing parasitics every
+# insertion routed the changed nets again over the whole grid (R23's first try, stopped after
+# 16 minutes in its first round), so the global-routing stage inserts on placement parasitics
+# and reads the misses on its own.
+proc insert_hold_cells {margin setup_reserve cell rounds prefix {refresh {}} {insert {}}} {
     unset_dont_use [get_lib_cells $cell]
     set added 0
     set skipped [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
+        if {$refresh ne ""} { uplevel #0 $refresh }
         set misses [hold_misses $margin]
         puts "hold: round $round, [expr {[llength $misses] / 2}] endpoints under $margin ps of hold slack"
         if {![llength $misses]} break
@@ -41,6 +47,7 @@ proc insert_hold_cells {margin setup_reserve cell rounds prefix} {
         # next read time the block again (with global-routing parasitics, routing the changed nets).
         set setups {}
         foreach {pin slack} $misses { lappend setups [get_property $pin slack_max] }
+        if {$insert ne ""} { uplevel #0 $insert }
         set placed 0
         foreach {pin slack} $misses setup $setups {
             if {$setup < $setup_reserve} {
@@ -54,6 +61,7 @@ proc insert_hold_cells {margin setup_reserve cell rounds prefix} {
         }
         if {!$placed} break
     }
+    if {$refresh ne ""} { uplevel #0 $refresh }
     set left [expr {[llength [hold_misses $margin]] / 2}]
     puts "hold: $added delay cells added; $left endpoints still under $margin ps, [dict size $skipped] of them left for lack of setup slack"
     dict for {pin text} $skipped { puts "hold: left $pin ($text)" }
