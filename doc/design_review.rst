@@ -174,7 +174,9 @@ README.
        a root and three ``BUFx16f`` stages on M7 and M6 with the non-default rule. The tree is built with
        ``BUFx24`` roots moved to the clock pins and ``BUFx8`` to ``BUFx16f`` stages.
      - Clock-tree check at SS and FF on the routed block of run R20; the record gives the latest sink's path stage
-       by stage. Tree probes on run R19's placement.
+       by stage. Tree probes on run R19's placement. Attempts 2 (the builder's trees restructured) and 3 (trees
+       planned without the builder) on run R21's placement, run R22: neither improves on attempt 1 (495.1 and
+       535.0 ps against 487.1 ps for the latest core sink before routing); the caps stay open.
    * - C2
      - The clock gate wrapper maps to ``ICGx1`` RVT (51 to 88 ps at SS), and a third of the core sinks sit behind two
        nested gates.
@@ -182,6 +184,8 @@ README.
      - Every gate is made LVT and sized for its load (``ICGx8DC`` above 32 sinks or where it drives gates,
        ``ICGx4`` otherwise) and placed at the centroid of its sinks before the tree is built.
      - Run R20's tree report (gate cells and levels) and clock-tree check; tree probes on run R19's placement.
+       Run R22 shows the remaining depth behind the nested gates: the encoder gate drives 108 nested gates and each
+       lane gate 24, against the budget's four.
    * - C3
      - The run-time target of 5 hours was exceeded by the measured stages before any later routing pass.
      - medium
@@ -206,8 +210,8 @@ README.
    * - L2
      - The clock trees missed both caps on both clocks (R15), with no derived budget.
      - high
-     - As C1 and C2.
-     - Run R20's clock-tree check at SS and FF.
+     - As C1 and C2; three attempts (runs R19, R22).
+     - Run R20's clock-tree check at SS and FF; run R22 for attempts 2 and 3.
    * - L3
      - Detailed routing never converged, and no pass schedule that ends inside a session had been run on the block.
      - high
