@@ -157,7 +157,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route/inputs.sha
 global-route: $(FLOW_BUILD)/global_route.odb
 
 $(FLOW_BUILD)/detail_route/inputs.sha: $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                                       $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/hold.tcl FORCE
+                                       $(FLOW_SCRIPTS)/detail_route.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
@@ -165,12 +165,17 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
 
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
-# Hold ECO on the routed block: the detailed-routing stage runs it in the router's own session and
-# writes eco.odb after detail_route.odb (flow/scripts/detail_route.tcl).
+# Hold ECO on the routed block, on extracted parasitics (flow/scripts/eco.tcl). It keeps the
+# routed block where nothing misses, and fails where delay cells are needed, since no reroute of
+# the changed nets alone has yet been shown on this block.
 FLOW_FILL_SOURCE := eco
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb
-	@test -f $@ || { echo "eco: $@ missing; the detailed-routing stage writes it"; exit 1; }
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
+                              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call flow_run,eco,$(FLOW_ROUTE) $(FLOW_SCRIPTS)/eco.tcl)
 
 eco: $(FLOW_BUILD)/eco.odb
 

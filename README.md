@@ -169,7 +169,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make place` | synthesis, scan flop swap, floorplan, power grid and timing-driven placement under `build/flow/` |
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make eco` | the routed block after the hold ECO, which the detailed-routing stage runs in its own session |
+| `make eco` | hold ECO on the extracted routed block: keeps it where no endpoint misses, fails and lists them otherwise |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make route-image` | picture of the routed block with the detailed router's markers |
 | `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
