@@ -68,3 +68,41 @@ change nothing on them, so more passes of the schedule would not clear them; why
 the M3 rails was not examined in this run. They are the routing miss of this run. The stage's report on placement parasitics reads setup met on both
 clocks (core +23.8 ps) and hold met at FF (core +10.0 ps, fabric +34.4 ps), against −74.5 ps of setup on
 global-routing parasitics before routing.
+
+The ECO attempt in the routing stage's session
+----------------------------------------------
+
+The first form of this run's routing stage went on, in the router's session, to extract the routed block and read it
+at SS and FF for the ECO. ``read_spef -corner ss`` then stopped the stage (``[ERROR STA-0107] ss is not the name of
+a scene``) after 84 minutes, and the flow's rule removed ``detail_route.odb``. A copy taken when the stage wrote it
+was put back, and the ECO went into a stage of its own again (``2b99e9e``); the routing part of the script is the
+same as in the stage that ran, so the copy is that stage's database, and the stage's stamp was renewed from the new
+script before the copy was put back, so that ``make`` takes the copy as up to date. This is the one step of R23 that
+``make`` did not do by itself.
+
+Extracted timing and the ECO stage
+----------------------------------
+
+The ECO stage (370 s) read the routed block, extracted, at SS and FF:
+
+.. code-block:: text
+
+   stage            eco_routed
+   utilization_pct  53.38
+   setup core_clk                 wns     -46.2 ps  tns      -113.4 ps  failing 4
+   setup fabric_clk               wns     267.7 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns     -15.1 ps  tns      -139.3 ps  failing 47
+   hold  fabric_clk               wns       0.4 ps  tns         0.0 ps  failing 0
+   hold: round 0, 280 endpoints under 5 ps of hold slack
+   hold: round 1, 14 endpoints under 5 ps of hold slack
+   hold: round 2, 0 endpoints under 5 ps of hold slack
+   hold: 294 delay cells added; 0 endpoints still under 5 ps, 0 of them left for lack of setup slack
+   Error: eco.tcl, 54 294 delay cells are needed after routing; the ECO cannot yet route only their nets
+
+The hold cells before routing took hold at FF from −51.1 ps on 1,557 core endpoints (R21, extracted) to −15.1 ps on
+47; 294 more cells would close it, and the stage stops as designed, since no reroute of their nets alone has worked
+yet. Setup on the core clock, met on R21's extracted block (+10.9 ps), now misses by 46.2 ps on four endpoints, all
+from the input FIFO's read data into the ingest: the read data leaves the FIFO behind its head gate and four of the
+tree builder's delay buffers (launch at 434 ps) and fans out through a chain of four ``BUFx5`` to about 120 ingest
+loads, captured at 382 ps, so 52 ps of the clock tree's skew stands against the path. Why the path lost 57 ps
+between R21's and R23's extracted blocks was not traced in this run.
