@@ -191,8 +191,8 @@ README.
      - medium
      - Target of 6 hours, twelve threads pinned for every stage, the placer's buffering kept virtual, and a
        detailed-routing schedule whose passes after the first rip up only the violations' nets.
-     - Stage times and peak memory in the records of runs R19 and R20; a clean ``make signoff`` within 6 hours is
-       not yet shown.
+     - Stage times and peak memory in the records of runs R19, R20, R21 and R23 (about 5.1 hours to the verdict
+       summed by stage); a clean ``make signoff`` within 6 hours in one run is not yet shown.
    * - C4
      - The die range of 52,000 to 56,000 um² did not give the stated 50% to 54%.
      - low
@@ -217,14 +217,17 @@ README.
      - high
      - The first pass, then passes limited to the violations' nets (``detailed_route -single_step_dr`` with
        ``step_dr``).
-     - Run R20 (violations after each pass).
+     - Runs R20, R21 and R23 (violations after each pass): 16 left in R21 and 10 in R23 after eight passes in 75 and
+       79 minutes, all but six of them M3 wires against the rails; the ten stand on the pending list.
    * - L4
      - Hold after routing was not repaired in the chain.
      - high
-     - The ECO stage on the routed database, which adds delay cells in front of failing endpoints and routes only
-       the changed nets again.
-     - Not yet covered: run R20 was a routing trial and stopped before the ECO stage, which stays outside the
-       default chain until a run shows its reroute time.
+     - Delay cells in front of the failing endpoints on global-routing parasitics before detailed routing
+       (``flow/scripts/hold.tcl``), and the ECO stage in the chain on the extracted routed block, which keeps the
+       block where nothing misses and fails where cells are needed.
+     - Run R23: hold at FF from −51.1 ps on 1,557 endpoints (R21, extracted) to −15.1 ps on 47; the ECO stage
+       finds 294 cells needed and fails, since no reroute of only the changed nets has worked (R21's separate
+       session took every net up again; R23's routing session stopped on STA-0107). Not closed.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,

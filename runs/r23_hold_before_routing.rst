@@ -104,5 +104,5 @@ The hold cells before routing took hold at FF from −51.1 ps on 1,557 core endp
 yet. Setup on the core clock, met on R21's extracted block (+10.9 ps), now misses by 46.2 ps on four endpoints, all
 from the input FIFO's read data into the ingest: the read data leaves the FIFO behind its head gate and four of the
 tree builder's delay buffers (launch at 434 ps) and fans out through a chain of four ``BUFx5`` to about 120 ingest
-loads, captured at 382 ps, so 52 ps of the clock tree's skew stands against the path. Why the path lost 57 ps
+loads, captured at 382 ps, so 52 ps of the clock tree's skew stands against the path. Why the path lost at least 57 ps
 between R21's and R23's extracted blocks was not traced in this run.
