@@ -14,43 +14,38 @@ the 112 violations that the router's six passes left, most of them on clock wire
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit `2c9a6fa` (specification, section RTL freeze). The last
-complete `make signoff` is run R15 (the routed stages at `cc4d472` and `81fbbfe`, the sign-off step at `ca3c651`),
-which ended `SIGNOFF OPEN` after 99 minutes: 22 checks pass, and DRC, LVS, routing, slack, electrical and clocks fail
-and stand on the pending list with their causes. Its figures are in `runs/signoff.csv`. In R15 two detailed-routing
-passes took 2 h 30 min and left 18,929 violations, thickest over the lane quadrants, so DRC, LVS and the routing rules
-failed, and hold after routing was as the clock-tree stage left it.
+The block is not signed off, and release 1.0 is not cut. The RTL is frozen at commit `2c9a6fa` (specification,
+section RTL freeze). The last complete `make signoff` is run R15 (the routed stages at `cc4d472` and `81fbbfe`, the
+sign-off step at `ca3c651`), in the old outline, which ended `SIGNOFF OPEN`: 22 checks pass, and DRC, LVS, routing,
+slack, electrical and clocks fail and stand on the pending list. Its figures are in `runs/signoff.csv`. No sign-off
+has yet run on the 52% outline.
 
-Since then the outline has been set from the routed cell area at the specification's 52% (core 256.5 by 205.2 um, die
-54,647 um², inside the locked outline goal), with each lane region sized for its share of the routed area at 60%
-(`13815fe`, run R19). The planned cell count is corrected to the measured one in the specification's unit table, so
-the cell count and the withdrawn 40 s bench-time aim are no longer misses. Every stage now runs at twelve threads, and
-synthesis, floorplan and placement took half R18's time. In the new outline, placement first missed the core clock by
-1,339 ps, because this build of the placer keeps the buffers of its timing-driven rounds, which join no lane group and
-pulled lane paths into the central band (runs/r19_outline_52.rst). With that buffering kept virtual,
-placement missed by 406 ps (run R20), and the old outline missed as much with the same flow. Keeping only the buffers
-of the placer's late round (`5455593`) met the core clock by +69.1 ps in a placement probe of the 52% outline, with
-145,181 cells, and by +76.0 ps in the clean run R21 of `fef7762` (145,227 cells). R21 went on through the trees and their setup
-repair (core −4.8 ps on 3 endpoints, 52.82%) and global routing with repair (core −26.4 ps on 15 endpoints, hold at
-FF −70.2 ps on 1,731, no overflow), each in about 12 minutes; its detailed routing was running at the end of the
-session (runs/r21_clean_late_buffers.rst). R20 itself, placed before that fix, was run on as a routing trial without setup repair, since the
-clock-tree and global-routing repairs did not finish a pass on its -406 ps placement in 40 minutes.
+The newest routed block is run R23 (runs/r23_hold_before_routing.rst): R21's clean build of `fef7762` through the
+clock trees (their inputs are unchanged since), then global routing, detailed routing and the ECO stage with the
+scripts of `2b99e9e`, at twelve threads. In the 52% outline (core 256.5 by 205.2 um, die 54,647 um², inside the
+locked outline goal) placement meets the core clock (+76.0 ps, R21), global routing has no overflow, and the hold
+cells that now go in before detailed routing (3,981) took hold at FF on the extracted block from −51.1 ps on 1,557
+core endpoints (R21) to −15.1 ps on 47. Detailed routing converges inside a session: eight passes of the stepped
+schedule took 65,449 violations to 10 in 79 minutes (R15: 18,929 after two passes of over an hour). The ten are M3
+wires against the rails. On the extracted block setup misses on the core clock by 46.2 ps on four endpoints (input
+FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.38% against 52%. The ECO stage
+finds 294 delay cells still needed and stops, because no reroute of only the changed nets has worked on this block:
+in a separate session the router took every net up again (R21), and in the routing stage's own session the ECO
+stopped on reading the parasitics (R23). R23's fill, final database and views were being built at the end of the
+session without the ECO (`FLOW_FILL_SOURCE=detail_route`), and none of them is recorded.
 
-Detailed routing now converges inside a session. In run R20 (scripts of `35100ed`), a routing trial of the 52%
-outline without setup repair, the stage's schedule (the first pass over every net, then passes limited to the violations' nets) took
-58,971 violations after the first pass to 112 after six, in 73 minutes at twelve threads and 26.4 GB, where R15's
-default schedule left 18,929 after two passes of over an hour each. 108 of the 112 are M5 shapes on clock wires
-whose non-default rule doubles the width on a layer that admits only rectangles; the next run keeps that rule to M6
-and M7.
+The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
+centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 578.2 ps of insertion and 209.3 ps of
+skew on the core clock at SS on R20's routed block, with the constraints' derates, and 327.3 ps and 160.4 ps on the
+fabric clock. Attempts 2 (the builder's trees restructured) and 3 (trees planned per gating domain without the
+builder) were measured on R21's placement before routing and did not improve on attempt 1 (495.1 and 535.0 ps for the
+latest core sink against 487.1 ps; runs/r22_clock_tree_attempts.rst), so the flow keeps attempt 1. What limits all
+three is depth: the deepest core sinks sit behind two gates about 230 um from the south clock pin, the encoder gate
+drives 108 nested gates and each lane gate 24 where the specification's budget assumes four, and at 30 to 45 ps per
+stage at SS no form comes below nine stages. `make clock-probe CLOCK_FORM=...` rebuilds each form.
 
-The clock trees are in their first attempt at the budget that the specification now derives from the kit's tables
-(about 280 ps for a sink behind two gates): LVT gates sized for their load at their sinks' centroid, large LVT tree
-buffers and root buffers at the clock pins (`c6b69a6`). On the routed and extracted block of R20 the core tree reads 578.2 ps of insertion at SS with the
-constraints' derates (R15: 644 ps without them) and the fabric tree 327.3 ps, with skews of 209.3 and 160.4 ps, so
-both caps are still missed; the tree builder's own
-subtree under each gate and its delay-buffer chains set the remaining depth. The own clock-tree check now keeps the
-constraints' derates and agrees with the timer's latency report, which explains R07's disagreement (the flow's report
-mixes SS and FF).
+The planned cell count is corrected to the measured one in the specification's unit table, so the cell count and the
+withdrawn 40 s bench-time aim are no longer misses.
 
 The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15's sign-off run.
@@ -66,16 +61,16 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
 | Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
-| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +69.1 ps placed in the 52% outline with the placer's late-round buffers kept (probe in the record of R20); −406.2 ps with none kept (R20) | run R20 | met at placement |
+| Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted: core −1.4 ps (1 endpoint), fabric +181.8 ps, hold at SS −36.8 ps (25); sign-off setup at SS −1.4 ps on one endpoint, hold at FF −40.1 ps on 438 endpoints | run R15 | open |
-| Utilization | 52% | 54.3% on the routed block of the 52% outline with 11,250 hold buffers (R20); 63.6% in the old outline (R15) | `make check-utilization`, runs R20, R15 | open |
+| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R23): core setup −46.2 ps on 4 endpoints, fabric +267.7 ps, hold at FF core −15.1 ps on 47 endpoints, fabric +0.4 ps; the ECO stage needs 294 more delay cells and stops (no reroute of the changed nets alone works yet); R21 without the hold cells before routing: setup +10.9 ps, hold −51.1 ps on 1,557 | ECO stage report, runs R23, R21 | open |
+| Utilization | 52% | 53.38% on R23's routed block in the ECO stage's report (the own check not yet run on it), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; 54.3% on R20's routed block by `make check-utilization`; 63.6% in the old outline (R15) | runs R23, R20, R15 | open |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R15 | met |
-| Clock trees | insertion at most 350 ps, skew at most 80 ps | attempt 1 on the routed block of R20, extracted, with the constraints' derates: core 578.2 ps and 209.3 ps at SS, 415.8 ps and 175.9 ps at FF; fabric 327.3 ps and 160.4 ps at SS; R15: core 644 ps and 138 ps at SS without the derates | `make check-clock-tree`, runs R20, R15 | open |
-| Global routing | no overflow | no overflow in the 52% outline, 34.9% of the M2 to M7 resources, M2 at 53.7% (R20); 27% to 36% in the old outline (R14 to R18) | runs R20, R14 to R18 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 112 router violations after six passes in 73 minutes in the 52% outline (R20, no GDS or sign-off yet); in R15 two passes left 18,929, and DRC and LVS failed on its GDS, IR drop 1.1% on VDD | runs R20, R15 | open |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 22 checks pass, 6 open, each on the pending list | `make signoff`, run R15 | open |
+| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on the routed block of R20, extracted, with the constraints' derates: core 578.2 ps and 209.3 ps at SS, 415.8 ps and 175.9 ps at FF; fabric 327.3 ps and 160.4 ps at SS. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R20), `make clock-probe` (R22) | open after three attempts |
+| Global routing | no overflow | no overflow in the 52% outline, 30.59% of the M2 to M7 resources with the hold cells (R23); 27% to 36% in the old outline (R14 to R18) | runs R23, R14 to R18 | met |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 10 router violations after eight passes in 79 minutes in the 52% outline (R23; R21: 16), all M3 wires against the rails; no GDS or sign-off of the 52% outline yet; in R15 two passes left 18,929, and DRC and LVS failed on its GDS, IR drop 1.1% on VDD | runs R23, R21, R15 | open |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` in the old outline: 22 checks pass, 6 open, each on the pending list; no sign-off of the 52% outline yet | `make signoff`, run R15 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `make signoff`, run R15 | met |
 | SLVT cells | none | none in the routed database (RVT 8,766 um², LVT 27,604 um², fillers included) or the GDS | `make check-vt-mix`, `make check-slvt-gds`, run R15 | met |
@@ -88,21 +83,23 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 ### Known weaknesses
 
-- Detailed routing leaves 112 violations after its six passes (run R20): 108 on M5 clock wires under the doubled
-  non-default rule, one clock-to-reset spacing at the south pins and three signal wires against M3 rails. The next
-  run keeps the doubled rule to M6 and M7 and widens the gap around the clock pins.
-- The placement fix of `5455593` (only the placer's late-round buffers kept) has been run through global routing
-  (R21), not yet through detailed routing, the hold ECO and sign-off.
-- The integration notes' release figures are not yet measured, and no hand-off view of the 52% outline exists yet.
-- CI's flow steps now run at twelve threads beside the sign-off function checks at eight, on fifteen cores.
-- Hold is repaired in the clock-tree stage. The repair after routing (`make eco`) places its delay cells in minutes,
-  but the detailed router then visits the whole die again, so it is left out of the chain until routing converges in
-  fewer passes.
+- Detailed routing leaves 10 violations after its eight passes (run R23), each an M3 signal wire against a VDD or
+  VSS rail; the last passes do not change them, and their cause has not been examined.
+- The ECO stage cannot yet route delay cells that it adds: a separate session's router took every net up again once
+  the changed nets' wires were removed and routed by incremental global routing (R21), and the ECO in the routing
+  stage's own session stopped on `read_spef -corner` (STA-0107, R23). The stage therefore fails when cells are needed,
+  and on R23 it needs 294.
+- The hold cells before routing cost setup: R23's extracted block misses the core clock by 46.2 ps on four input
+  FIFO to ingest paths that R21's met; the path was not traced further.
+- R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
+  script unchanged), the one step of that run that `make` did not do.
+- The integration notes' release figures are not yet measured, and no hand-off view of the 52% outline is recorded.
+- CI's flow steps run at twelve threads beside the sign-off function checks at eight, on fifteen cores.
 - Most hold buffers sit on scan inputs even with the chains ordered by clock arrival (12,205 in run R16), since a
   single clock-to-output delay does not cover the hold time, the 10 ps hold uncertainty and the repair margin.
-- The clock trees miss both targets. The tree builder gives each clock gate an H-tree of its own and balances the
-  ungated tree against them with chains of delay buffers (eight on the latest core sink in R20), so the tree above the
-  gates must be planned as the specification's trunk before the remaining depth can go.
+- The clock trees miss both targets after three attempts (runs R19, R20, R22). The nested gating of the encoder (108
+  second-level gates under one gate) and of the lanes (24 each) sets the depth; a change to it in the RTL, with the
+  tree reports as its reason, is the lever that remains.
 - The slew margins, the input port buffers and the cut of wide clock leaves (commit `f0f2052`) have been run through
   global routing only; R15's electrical and clocks misses stand until they are routed and signed off. `core_rst_n`
   still met logic without a buffer in R15.
