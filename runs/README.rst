@@ -16,7 +16,10 @@ with the scripts of ``c58a033``, R12 on R09's stitched database with the scripts
 RTL fix of ``2c9a6fa``, and R14 on a clean clone of ``6d87a44``, whose synthesis keeps every register. R19 is a clean clone of ``13815fe``
 at twelve threads, and R20 placed R19's floorplan again and ran on with the scripts of ``35100ed`` (its record says
 how), its figures those of the final report on extracted parasitics, hold at SS. R21 is a clean clone of
-``fef7762``, recorded through global routing, hold at FF. R15 took R14's global-routing database on
+``fef7762``, its figures those of the ECO stage's read of the extracted routed block, hold at FF. R23 continued
+R21's build folder from global routing with the scripts of ``2b99e9e`` (its record says how), its figures those of
+the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's stitched database; it has a record but
+no row. R15 took R14's global-routing database on
 through detailed routing, the views and the whole sign-off run in the same clone (at ``cc4d472``, ``81fbbfe`` and
 ``ca3c651``), and its figures are those of the flow's final report on extracted parasitics, hold at SS. R16 is a clean
 clone of ``81fbbfe`` with the chain order, leaf cuts and port buffers of ``f0f2052``. R17 was a pair of global-routing
@@ -46,7 +49,8 @@ R16   global routing               −1.2       −2.0           −71        0 
 R18   global routing               −25.0      −118.3         −59        0          n/a    63.2%   21,150
 R19   placement, no setup repair   −1,339.1   −2,475,894     +14        n/a        n/a    53.3%   22,097
 R20   routing trial, no repair     −460.7     −173,287       −32.2      0          112    54.3%   22,619
-R21   global routing               −26.4      −172.1         −70        0          n/a    52.8%   21,825
+R21   detailed routing, extracted  +10.9      0              −51.1      0          16     52.8%   21,825
+R23   ECO stage, extracted         −46.2      −113.4         −15.1      0          10     53.4%   22,115
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -76,4 +80,5 @@ Record     Run                                    Decided
 ``r20``    routing trial of the 52% outline       the stepped schedule converges (112 left); clock rule off M5
 ``r21``    clean run of the late-round placement  placement meets the clock; repairs end; 52.8% with trees
 ``r22``    clock-tree attempts 2 and 3 (probes)   neither improves the insertion delay; attempt 1 stays
+``r23``    hold cells before routing, ECO stage   hold −15.1 ps on 47; the ECO cannot yet route its cells
 ========== ====================================== ==============================================================
