@@ -81,29 +81,31 @@ Pin             Edge   Layer  Place
 
 The chip delivers each clock to its pin and balances it against its own registers with the insertion delays below.
 Inside the block the insertion delay must stay within 350 ps and the skew within 80 ps on each clock, at every
-corner (RIZHAO-HTX specification, section Clock tree). No routed run of the current outline has been measured yet.
-The last routed block, of run R15 in the old outline, reached 644 ps of ``core_clk`` insertion and 138 ps of skew at
-SS, so the limits are not yet met.
+corner (RIZHAO-HTX specification, section Clock tree). These limits are not met: three attempts at the trees miss
+them (README, Status), and the block has no release run yet.
 
-The following table is filled from ``make clock-latency`` on the release run. All figures are in ps.
+The following table comes from ``make clock-latency`` on the final database of run R23 in the 52% outline, whose fill
+and final database were built from the routed block without the hold ECO (that stage needs 294 delay cells that it
+cannot yet route). It is not a release figure, and it will be measured again on the release run. All figures are
+in ps.
 
-=============== ====== ================== ================== ================== ================== ==================
-Clock           Corner Insertion          Port registers,    Port registers,    Port registers,    Skew
-                                          minimum            maximum            mean
-=============== ====== ================== ================== ================== ================== ==================
-``core_clk``    SS     to be measured     none               none               none               to be measured
-                       on the release run                                                          on the release run
-``core_clk``    TT     to be measured     none               none               none               to be measured
-                       on the release run                                                          on the release run
-``core_clk``    FF     to be measured     none               none               none               to be measured
-                       on the release run                                                          on the release run
-``fabric_clk``  SS     to be measured     to be measured     to be measured     to be measured     to be measured
-                       on the release run on the release run on the release run on the release run on the release run
-``fabric_clk``  TT     to be measured     to be measured     to be measured     to be measured     to be measured
-                       on the release run on the release run on the release run on the release run on the release run
-``fabric_clk``  FF     to be measured     to be measured     to be measured     to be measured     to be measured
-                       on the release run on the release run on the release run on the release run on the release run
-=============== ====== ================== ================== ================== ================== ==================
+=============== ====== ========== ============ ============ ============ ======
+Clock           Corner Insertion  Port         Port         Port         Skew
+                                  registers,   registers,   registers,
+                                  minimum      maximum      mean
+=============== ====== ========== ============ ============ ============ ======
+``core_clk``    SS     550.5      none         none         none         134.5
+``core_clk``    TT     455.0      none         none         none         132.8
+``core_clk``    FF     404.2      none         none         none         135.3
+``fabric_clk``  SS     363.6      274.0        295.6        287.7        133.9
+``fabric_clk``  TT     298.9      210.2        232.2        227.2        126.3
+``fabric_clk``  FF     266.1      175.6        197.5        193.8        124.7
+=============== ====== ========== ============ ============ ============ ======
+
+The earliest sink arrives at 416.0, 322.1 and 268.9 ps on ``core_clk`` and at 229.7, 172.6 and 141.4 ps on
+``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 472.5, 371.6 and 316.2 ps on ``core_clk`` and 296.6,
+235.4 and 202.9 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
+both) span 21.5 to 22.0 ps at each corner, so a chip budget built on their mean holds them within about 11 ps.
 
 Each figure is the arrival of the rising clock edge at a sink, late, with the derates of the constraints and the
 final SPEF, counted from the clock pin. Insertion is the latest arrival over all sinks, and skew is the latest less
@@ -231,9 +233,10 @@ The constraints give the wiring outside the block 40% of the period of the pin's
 when the chain holds an odd number of flops and inverters. The order and length of each chain are written to
 ``build/flow/cts/chains.txt``.
 
-The shift simulation (``make check-scan-shift``) ran on the routed netlist of run R15, in the old outline. It traced
+The shift simulation (``make check-scan-shift``) ran on the routed netlist of run R23, in the 52% outline (final
+database built without the hold ECO, so not a release netlist), as on R15's in the old outline before it. It traced
 16 chains of 821 to 1,667 flops, 25,820 in all, and each chain shifted its pattern without error in 1,731 shift
-cycles. In that run 24 flops stayed without scan. The first stages of the synchronizers and the reset synchronizers stay
+cycles. 24 flops stay without scan. The first stages of the synchronizers and the reset synchronizers stay
 plain flops, so that no chain passes through a synchronizer's first stage (RIZHAO-HTX specification, section Test and
 scan).
 

@@ -106,3 +106,25 @@ from the input FIFO's read data into the ingest: the read data leaves the FIFO b
 tree builder's delay buffers (launch at 434 ps) and fans out through a chain of four ``BUFx5`` to about 120 ingest
 loads, captured at 382 ps, so 52 ps of the clock tree's skew stands against the path. Why the path lost at least 57 ps
 between R21's and R23's extracted blocks was not traced in this run.
+
+Fill, final database and views without the ECO
+-----------------------------------------------
+
+Since the ECO stage fails by design where cells are needed, R23's fill, final database and views were built from the
+routed block itself, with ``make views FLOW_FILL_SOURCE=detail_route``, so that the rest of the block can be checked
+while the ECO reroute stays open. Fill took 225 s, the final database with extraction 243 s, the abstract 20 s, the
+three timing models 98, 103 and 82 s and the two mode SDCs 76 and 68 s; the GDS holds 171 cells. The final report, on
+the final SPEF (hold at SS):
+
+.. code-block:: text
+
+   stage            final
+   utilization_pct  98.51
+   cells            1000105
+   setup core_clk                 wns     -46.2 ps  tns      -113.4 ps  failing 4
+   setup fabric_clk               wns     267.7 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns       1.7 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns      32.8 ps  tns         0.0 ps  failing 0
+
+The utilization and cell count of this report include the fillers; the specification's utilization, without fill,
+is the own check's.
