@@ -128,3 +128,26 @@ the final SPEF (hold at SS):
 
 The utilization and cell count of this report include the fillers; the specification's utilization, without fill,
 is the own check's.
+
+Own checks
+----------
+
+``make own-checks`` on R23's final database and SPEF (into a folder of its own, beside the sign-off run):
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 16 chains, 25820 of 25820 scan flops, lengths 821 to 1667, 24 flops without scan, 1731 shift cycles, 0 chains wrong
+   CHECK four_state PASS 0 of 3212 sampled edges with an unknown control output, 4 of 4 packet beats accepted, 0 records out
+   CHECK vt_mix PASS 0 SLVT, 0 other flavour, RVT 413257 (13860.5 um2), LVT 592966 (32009.6 um2), 9 macros apart
+   CHECK slvt_gds PASS 0 SLVT or SRAM-flavour placements, 0 shapes on 97/0, 2970788 placements in rizhao_htx
+   CHECK clock_tree_SS FAIL core_clk 25019 sinks insertion 550.5 ps skew 196.0 ps, fabric_clk 834 sinks insertion 363.6 ps skew 165.9 ps
+   CHECK clock_tree_TT FAIL core_clk 25019 sinks insertion 455.0 ps skew 176.0 ps, fabric_clk 834 sinks insertion 298.9 ps skew 150.4 ps
+   CHECK clock_tree_FF FAIL core_clk 25019 sinks insertion 404.2 ps skew 171.3 ps, fabric_clk 834 sinks insertion 266.1 ps skew 144.5 ps
+   CHECK utilization FAIL utilization 53.4%, outline 1.245 to 1, 163651 placed cells, 9 macros
+
+The Vt mix counts include the fillers. Attempt 1's trees read 550.5 ps at SS on the core clock here, against
+578.2 ps on R20's routed block, with the same tree scripts on a placement that meets the clock; both caps are still
+missed on both clocks at every corner. The clock latency report (``make clock-latency``) on the same database agrees
+on every insertion figure, and its skew over late arrivals only (134.5 ps on the core clock at SS) is smaller than
+the check's, which takes the earliest sink from early arrivals. Utilization is 53.4% against 52%, with the 3,981
+hold cells before routing (R21: 52.83% before them).

@@ -29,11 +29,13 @@ cells that now go in before detailed routing (3,981) took hold at FF on the extr
 core endpoints (R21) to −15.1 ps on 47. Detailed routing converges inside a session: eight passes of the stepped
 schedule took 65,449 violations to 10 in 79 minutes (R15: 18,929 after two passes of over an hour). The ten are M3
 wires against the rails. On the extracted block setup misses on the core clock by 46.2 ps on four endpoints (input
-FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.38% against 52%. The ECO stage
+FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.4% against 52%. The ECO stage
 finds 294 delay cells still needed and stops, because no reroute of only the changed nets has worked on this block:
 in a separate session the router took every net up again (R21), and in the routing stage's own session the ECO
-stopped on reading the parasitics (R23). R23's fill, final database and views were being built at the end of the
-session without the ECO (`FLOW_FILL_SOURCE=detail_route`), and none of them is recorded.
+stopped on reading the parasitics (R23). R23's fill, final database and views were therefore built from the routed
+block without the ECO (`FLOW_FILL_SOURCE=detail_route`): on them the own checks pass for scan shift, four-state reset,
+Vt mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole
+sign-off run on that database was started at the end of the session and is not recorded.
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 578.2 ps of insertion and 209.3 ps of
@@ -65,17 +67,17 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
 | Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R23): core setup −46.2 ps on 4 endpoints, fabric +267.7 ps, hold at FF core −15.1 ps on 47 endpoints, fabric +0.4 ps; the ECO stage needs 294 more delay cells and stops (no reroute of the changed nets alone works yet); R21 without the hold cells before routing: setup +10.9 ps, hold −51.1 ps on 1,557 | ECO stage report, runs R23, R21 | open |
-| Utilization | 52% | 53.38% on R23's routed block in the ECO stage's report (the own check not yet run on it), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; 54.3% on R20's routed block by `make check-utilization`; 63.6% in the old outline (R15) | runs R23, R20, R15 | open |
+| Utilization | 52% | 53.4% on R23's routed block (outline 1.245 to 1), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; 52.83% on R21 before the hold cells; 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R21, R15 | open |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
-| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R15 | met |
-| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on the routed block of R20, extracted, with the constraints' derates: core 578.2 ps and 209.3 ps at SS, 415.8 ps and 175.9 ps at FF; fabric 327.3 ps and 160.4 ps at SS. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R20), `make clock-probe` (R22) | open after three attempts |
+| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
+| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R23's routed and extracted block, with the constraints' derates: core 550.5 ps and 196.0 ps at SS, 404.2 ps and 171.3 ps at FF; fabric 363.6 ps and 165.9 ps at SS, 266.1 ps and 144.5 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R23), `make clock-probe` (R22) | open after three attempts |
 | Global routing | no overflow | no overflow in the 52% outline, 30.59% of the M2 to M7 resources with the hold cells (R23); 27% to 36% in the old outline (R14 to R18) | runs R23, R14 to R18 | met |
 | Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 10 router violations after eight passes in 79 minutes in the 52% outline (R23; R21: 16), all M3 wires against the rails; no GDS or sign-off of the 52% outline yet; in R15 two passes left 18,929, and DRC and LVS failed on its GDS, IR drop 1.1% on VDD | runs R23, R21, R15 | open |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` in the old outline: 22 checks pass, 6 open, each on the pending list; no sign-off of the 52% outline yet | `make signoff`, run R15 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `make signoff`, run R15 | met |
-| SLVT cells | none | none in the routed database (RVT 8,766 um², LVT 27,604 um², fillers included) or the GDS | `make check-vt-mix`, `make check-slvt-gds`, run R15 | met |
-| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, run R15 | met |
+| SLVT cells | none | none in R23's final database (RVT 13,860.5 um², LVT 32,009.6 um², fillers included) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R23 | met |
+| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, runs R23, R15 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 25.5 minutes, from a clean clone of `868449a` with an empty `HOME`; 9 of 9 again on a clean clone of `bfbe07c` (`make test`, three sign-off cores beside other runs, so not timed) | `.ci/run` | met, time open |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
