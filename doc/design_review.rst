@@ -198,8 +198,8 @@ README.
      - low
      - Locked range of 52,500 to 56,900 um²; the core is 256.5 by 205.2 um, a die of 54,647 um².
      - Die of 54,647 um² in the floorplan of runs R19 and R20 and the early sign-off run's lock check; the
-       utilization check on run R20's routed block reads 54.3%. The goal itself is judged by the full sign-off run,
-       not yet run on the new outline.
+       utilization check reads 54.3% on run R20's routed block and 53.4% on run R23's (outline 1.245 to 1). The goal
+       itself is judged by the full sign-off run, not yet recorded on the new outline.
    * - L1
      - The block stood at 63% utilization against 52%, with the core sized from the first synthesis, and the lane
        regions sized from the pre-tree area, so that the trees and hold buffers crowded the lane quadrants.
