@@ -224,10 +224,10 @@ README.
      - high
      - Delay cells in front of the failing endpoints on global-routing parasitics before detailed routing
        (``flow/scripts/hold.tcl``), and the ECO stage in the chain on the extracted routed block, which keeps the
-       block where nothing misses and fails where cells are needed.
+       block and lists what still misses (it adds no cell while no reroute of only the changed nets works).
      - Run R23: hold at FF from −51.1 ps on 1,557 endpoints (R21, extracted) to −15.1 ps on 47; the ECO stage
-       finds 294 cells needed and fails, since no reroute of only the changed nets has worked (R21's separate
-       session took every net up again; R23's routing session stopped on STA-0107). Not closed.
+       found 294 cells needed, and none can be routed yet (R21's separate session took every net up again; R23's
+       routing session stopped on STA-0107). Not closed.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,

@@ -165,9 +165,9 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
 
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
-# Hold ECO on the routed block, on extracted parasitics (flow/scripts/eco.tcl). It keeps the
-# routed block where nothing misses, and fails where delay cells are needed, since no reroute of
-# the changed nets alone has yet been shown on this block.
+# Hold on the routed block, on extracted parasitics (flow/scripts/eco.tcl), in the ECO's place: it
+# lists the endpoints that still miss and keeps the routed block, since no reroute of only the
+# changed nets has yet worked on this block; the sign-off's slack check judges the hold.
 FLOW_FILL_SOURCE := eco
 
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \

@@ -100,8 +100,10 @@ The ECO stage (370 s) read the routed block, extracted, at SS and FF:
    Error: eco.tcl, 54 294 delay cells are needed after routing; the ECO cannot yet route only their nets
 
 The hold cells before routing took hold at FF from −51.1 ps on 1,557 core endpoints (R21, extracted) to −15.1 ps on
-47; 294 more cells would close it, and the stage stops as designed, since no reroute of their nets alone has worked
-yet. Setup on the core clock, met on R21's extracted block (+10.9 ps), now misses by 46.2 ps on four endpoints, all
+47; 294 more cells would close it, and the stage stopped as it was then written, since no reroute of their nets alone
+has worked yet. The stage now adds no cell: it lists the endpoints under the margin, keeps the routed block as
+``eco.odb`` and leaves the hold to the sign-off's slack check (``flow/scripts/eco.tcl``), so that ``make signoff``
+reaches its verdict. Setup on the core clock, met on R21's extracted block (+10.9 ps), now misses by 46.2 ps on four endpoints, all
 from the input FIFO's read data into the ingest: the read data leaves the FIFO behind its head gate and four of the
 tree builder's delay buffers (launch at 434 ps) and fans out through a chain of four ``BUFx5`` to about 120 ingest
 loads, captured at 382 ps, so 52 ps of the clock tree's skew stands against the path. Why the path lost at least 57 ps

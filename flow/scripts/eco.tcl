@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl - hold ECO on the routed block
+# eco.tcl - hold on the extracted routed block, in the place of the ECO
 # ----------------------------------------------------------------------------
 
 set flow_corners {ss ff}
@@ -24,48 +24,36 @@ write_spef $eco_dir/routed.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $eco_dir/routed.spef
 }
-stage_report eco_routed
 
 # ============================================================================
-# Hold repair
+# Hold after routing
 # ============================================================================
 
-# Delay cells in front of the endpoints that still miss hold on extracted parasitics
-# (flow/scripts/hold.tcl). The global-routing stage has already put them in front of the
-# Delay cells in front of the endpoints that still miss hold on extracted parasitics
-# (flow/scripts/hold.tcl). The global-routing stage has put them in front of the misses on its
-# own parasitics, so few are expected here.
-source flow/scripts/hold.tcl
-set eco_hold_margin_ps   5
-set eco_setup_reserve_ps 60
-set eco_delay_cell       HB2xp67_ASAP7_75t_L
-set eco_rounds           4
-
-set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell $eco_rounds eco_hold]
-
-# With no cell added the routed block is kept as it is. With some, the stage stops: in a new
+# The global-routing stage puts delay cells in front of the hold misses on its own parasitics
+# (flow/scripts/hold.tcl); this stage reads what still misses on extracted parasitics. It adds no
+# cell yet, because no reroute of only the changed nets has worked on this block: in a new
 # session the router took every net up again after the changed nets' wires were removed and
 # routed by incremental global routing (run R21: 2,166,835 violations at 40% of its first pass),
-# and the routing stage's own session stopped the same ECO with STA-0107 when it read the
-# extracted parasitics per corner (run R23). Until an ECO that routes only the changed nets is
-# shown, the misses are listed and the stage fails rather than damage the routed block.
-if {$added > 0} {
-    stage_error "$added delay cells are needed after routing; the ECO cannot yet route only their nets"
-}
-file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
-puts "eco: no endpoint under $eco_hold_margin_ps ps of hold slack on extracted parasitics; the routed block is kept"
+# and in the routing stage's own session the ECO stopped with STA-0107 when it read the extracted
+# parasitics per corner (run R23). The routed block is therefore kept as it is, each endpoint
+# under the margin is listed here and counted in reports/eco.rpt, and the sign-off's slack check
+# judges the hold of the block.
+source flow/scripts/hold.tcl
+set eco_hold_margin_ps 5
 
+set misses [hold_misses $eco_hold_margin_ps]
+set count [expr {[llength $misses] / 2}]
+foreach {pin slack} $misses {
+    puts [format "eco: under %d ps of hold slack: %s at %.1f ps" $eco_hold_margin_ps [get_full_name $pin] $slack]
+}
+puts "eco: $count endpoints under $eco_hold_margin_ps ps of hold slack on extracted parasitics; no cell added, the routed block is kept"
 
 # ============================================================================
 # Database and report
 # ============================================================================
 
-write_db $build_dir/eco.odb
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $eco_dir/eco.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $eco_dir/eco.spef
-}
+file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
 stage_report eco
 
 set drc_file [open $build_dir/reports/eco.drc.rpt]
@@ -73,5 +61,6 @@ set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 set output [open $build_dir/reports/eco.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
+puts $output [format "%-16s %d" hold_misses $count]
 close $output
 puts "eco: $violations violations left"

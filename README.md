@@ -29,18 +29,19 @@ cells that now go in before detailed routing (3,981) took hold at FF on the extr
 core endpoints (R21) to −15.1 ps on 47. Detailed routing converges inside a session: eight passes of the stepped
 schedule took 65,449 violations to 10 in 79 minutes (R15: 18,929 after two passes of over an hour). The ten are M3
 wires against the rails. On the extracted block setup misses on the core clock by 46.2 ps on four endpoints (input
-FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.4% against 52%. The ECO stage
-finds 294 delay cells still needed and stops, because no reroute of only the changed nets has worked on this block:
-in a separate session the router took every net up again (R21), and in the routing stage's own session the ECO
-stopped on reading the parasitics (R23). R23's fill, final database and views were therefore built from the routed
-block without the ECO (`FLOW_FILL_SOURCE=detail_route`): on them the own checks pass for scan shift, four-state reset,
-Vt mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole
-sign-off run on that database was started at the end of the session and is not recorded.
+FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.4% against 52%. The ECO stage of
+this run found 294 delay cells still needed and stopped, because no reroute of only the changed nets has worked on
+this block: in a separate session the router took every net up again (R21), and in the routing stage's own session
+the ECO stopped on reading the parasitics (R23). The ECO stage now adds no cell, lists what misses and keeps the
+routed block. R23's fill, final database and views were built from the routed block (`FLOW_FILL_SOURCE=detail_route`,
+the same block that the ECO stage now passes on): on them the own checks pass for scan shift, four-state reset, Vt
+mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole sign-off run
+on that database was started at the end of the session and is not recorded.
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
-centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 578.2 ps of insertion and 209.3 ps of
-skew on the core clock at SS on R20's routed block, with the constraints' derates, and 327.3 ps and 160.4 ps on the
-fabric clock. Attempts 2 (the builder's trees restructured) and 3 (trees planned per gating domain without the
+centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
+skew on the core clock at SS on R23's routed block, with the constraints' derates, and 363.6 ps and 165.9 ps on the
+fabric clock (R20: 578.2 ps and 209.3 ps on the core clock). Attempts 2 (the builder's trees restructured) and 3 (trees planned per gating domain without the
 builder) were measured on R21's placement before routing and did not improve on attempt 1 (495.1 and 535.0 ps for the
 latest core sink against 487.1 ps; runs/r22_clock_tree_attempts.rst), so the flow keeps attempt 1. What limits all
 three is depth: the deepest core sinks sit behind two gates about 230 um from the south clock pin, the encoder gate
@@ -88,10 +89,11 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 - Detailed routing leaves 10 violations after its eight passes (run R23), each an M3 signal wire against a VDD or
   VSS rail; the last passes do not change them, and their cause has not been examined.
-- The ECO stage cannot yet route delay cells that it adds: a separate session's router took every net up again once
-  the changed nets' wires were removed and routed by incremental global routing (R21), and the ECO in the routing
-  stage's own session stopped on `read_spef -corner` (STA-0107, R23). The stage therefore fails when cells are needed,
-  and on R23 it needs 294.
+- The ECO stage cannot yet route delay cells: a separate session's router took every net up again once the changed
+  nets' wires were removed and routed by incremental global routing (R21), and the ECO in the routing stage's own
+  session stopped on `read_spef -corner` (STA-0107, R23). The stage therefore adds no cell; it lists the endpoints
+  that still miss (on R23, 294 cells would have closed 280 endpoints under 5 ps, 47 of them failing) and keeps the
+  routed block for the sign-off to judge.
 - The hold cells before routing cost setup: R23's extracted block misses the core clock by 46.2 ps on four input
   FIFO to ingest paths that R21's met; the path was not traced further.
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
@@ -169,7 +171,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make place` | synthesis, scan flop swap, floorplan, power grid and timing-driven placement under `build/flow/` |
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make eco` | hold ECO on the extracted routed block: keeps it where no endpoint misses, fails and lists them otherwise |
+| `make eco` | hold on the extracted routed block: lists the endpoints that still miss and keeps the block (no cell is added yet, see Known weaknesses) |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make route-image` | picture of the routed block with the detailed router's markers |
 | `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
