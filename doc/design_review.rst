@@ -252,8 +252,9 @@ README.
        cut pitch.
      - medium
      - Cut pitches of 0.078 um on V6 and V7 and 0.114 um on V8, from the deck's spacing rules.
-     - Not yet covered: no GDS of the new grid has been written or checked (run R20 stopped at the final
-       database).
+     - Run R23's GDS: its sign-off run printed the DRC check before the end of the session, with no via spacing
+       failure on V6 to V8 in the deck's sample of 114 of 567 windows (two V1 corner-spacing markers, two M6 width
+       markers); the run did not finish, so this is not a recorded sign-off.
    * - L8
      - A clean build to the verdict took over six hours.
      - medium

@@ -153,3 +153,38 @@ missed on both clocks at every corner. The clock latency report (``make clock-la
 on every insertion figure, and its skew over late arrivals only (134.5 ps on the core clock at SS) is smaller than
 the check's, which takes the earliest sink from early arrivals. Utilization is 53.4% against 52%, with the 3,981
 hold cells before routing (R21: 52.83% before them).
+
+Sign-off, not finished
+----------------------
+
+``make signoff FLOW_FILL_SOURCE=detail_route SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` started on this final
+database at 07:21 and was still running at the end of the session; no verdict and no ``signoff.csv`` row come from
+it. The lines that it had printed by then (after about 42 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  drc          3 of 5 items passed
+           fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+                at (207.48, 103.76), (208.03, 103.76)
+           fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances' at (108.81, 92.71),
+                (109.40, 93.05)
+           note: the deck ran on 114 of the die's 567 windows
+   PASS  mutants      2 of 2 items passed
+
+(``rebuilt``, ``frozen`` and ``antenna`` were not applicable.) Against R15's 11 of 14 failing rule groups, two
+groups fail with two markers each, in the deck's sample of windows. M6.W.3 forbids a vertical M6 width that is an even
+multiple of the minimum, and the clock nets' rule draws M6 at twice the minimum; whether the two markers lie on
+clock wires was not checked. The LVS, routing, slack, electrical and clocks checks had not reported.

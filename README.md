@@ -36,7 +36,10 @@ the ECO stopped on reading the parasitics (R23). The ECO stage now adds no cell,
 routed block. R23's fill, final database and views were built from the routed block (`FLOW_FILL_SOURCE=detail_route`,
 the same block that the ECO stage now passes on): on them the own checks pass for scan shift, four-state reset, Vt
 mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole sign-off run
-on that database was started at the end of the session and is not recorded.
+on that database had not finished at the end of the session, so it gives no verdict and no recorded figures; the
+lines it had printed (runs/r23_hold_before_routing.rst) pass lock, size, bench, structure, design, coverage, equiv,
+rtl, grid, crossings, placement, gatesim, power and mutants, and leave DRC open with two rule groups of two markers
+each (M6 width an even multiple of the minimum, V1 corner spacing; R15: 11 of 14 groups failed).
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
