@@ -34,7 +34,7 @@ this run found 294 delay cells still needed and stopped, because no reroute of o
 this block: in a separate session the router took every net up again (R21), and in the routing stage's own session
 the ECO stopped on reading the parasitics (R23). The ECO stage now adds no cell, lists what misses and keeps the
 routed block. R23's fill, final database and views were built from the routed block (`FLOW_FILL_SOURCE=detail_route`,
-the same block that the ECO stage now passes on): on them the own checks pass for scan shift, four-state reset, Vt
+the same block that the ECO stage of `11717c8` now passes on, as a run of it on R23's routed database showed): on them the own checks pass for scan shift, four-state reset, Vt
 mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole sign-off run
 on that database had not finished at the end of the session, so it gives no verdict and no recorded figures; the
 lines it had printed (runs/r23_hold_before_routing.rst) pass lock, size, bench, structure, design, coverage, equiv,
