@@ -159,7 +159,7 @@ Sign-off, not finished
 
 ``make signoff FLOW_FILL_SOURCE=detail_route SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` started on this final
 database at 07:21 and was still running at the end of the session; no verdict and no ``signoff.csv`` row come from
-it. The lines that it had printed by then (after about 42 minutes):
+it. The lines that it had printed after about 46 minutes, shortened:
 
 .. code-block:: text
 
@@ -183,8 +183,24 @@ it. The lines that it had printed by then (after about 42 minutes):
                 (109.40, 93.05)
            note: the deck ran on 114 of the die's 567 windows
    PASS  mutants      2 of 2 items passed
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 64 pins over; worst clkbuf_1_1_0_fabric_clk_part3/A 0.3405 ns (at most 0.15),
+                clkbuf_leaf_10_core_clk/A 0.2542 ns (at most 0.15)   (38 pins at TT and FF; the same in shift)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.046185 ns, u_input_fifo.rd_data[10]$_DFF_P_/QN to
+                u_ingest.byp_status[0]$_SDFFCE_PN0P_/D; 4 of 52569 endpoints miss
+           fail hold/func/FF: -0.015141 ns, ...u_stripe_maps.set_top_sign[28]$_SDFF_PP0_/QN to
+                ...g_row[6].top_sign_bits[28]$_SDFF_PP0_/D; 49 of 52543 endpoints miss   (the same in shift)
+   PASS  corners      11 of 11 items passed
+   PASS  macros       11 of 11 items passed
 
 (``rebuilt``, ``frozen`` and ``antenna`` were not applicable.) Against R15's 11 of 14 failing rule groups, two
 groups fail with two markers each, in the deck's sample of windows. M6.W.3 forbids a vertical M6 width that is an even
 multiple of the minimum, and the clock nets' rule draws M6 at twice the minimum; whether the two markers lie on
-clock wires was not checked. The LVS, routing, slack, electrical and clocks checks had not reported.
+clock wires was not checked. The slack items agree with the ECO stage's read (setup −46.2 ps on four endpoints,
+hold at FF −15.1 ps, on 49 endpoints here against 47 there). The worst slew is at the input of a copy that the
+leaf cut made of a fabric-clock tree buffer (``clkbuf_1_1_0_fabric_clk_part3``): R21's clock-tree log shows the cut
+taking ``clknet_1_1_0_fabric_clk``, whose five loads carry no tree-buffer name, for a leaf (cut into 4 parts), so the
+copies hang on the upper net's wire; the slew there was not examined further. The LVS, routing and clocks
+checks had not reported.

@@ -38,8 +38,10 @@ the same block that the ECO stage of `11717c8` now passes on, as a run of it on 
 mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole sign-off run
 on that database had not finished at the end of the session, so it gives no verdict and no recorded figures; the
 lines it had printed (runs/r23_hold_before_routing.rst) pass lock, size, bench, structure, design, coverage, equiv,
-rtl, grid, crossings, placement, gatesim, power and mutants, and leave DRC open with two rule groups of two markers
-each (M6 width an even multiple of the minimum, V1 corner spacing; R15: 11 of 14 groups failed).
+rtl, grid, crossings, placement, gatesim, power, mutants, parasitics, corners and macros, leave DRC open with two
+rule groups of two markers each (M6 width an even multiple of the minimum, V1 corner spacing; R15: 11 of 14 groups
+failed), slack open (setup −46.2 ps on 4 endpoints, hold at FF −15.1 ps on 49) and electrical open (64 clock pins
+over 0.15 ns of slew at SS, worst 340 ps at a copy made by the leaf cut).
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
