@@ -416,8 +416,9 @@ Insertion budget
 The insertion budget is worked out at SS (0.63 V, 100 C) by ``scripts/clock_budget.py`` from the kit's LVT Liberty
 tables and the per-layer wire resistance and capacitance of the kit's flow. Each stage counts the rising delay of its
 cell, interpolated over input slew and load, and the Elmore delay of its wire to the next stage, both with a 5% late
-derate. Trunk wires on M6 and M7 take half the layer resistance, since the non-default rule doubles their width, and
-the layer capacitance as given, on the assumption that the doubled spacing offsets the wider wire. Local wires take
+derate. Trunk wires on M6 and M7 take the layer resistance and capacitance as given: the non-default rule doubles
+their spacing but keeps the kit's width, since the rule deck forbids an M6 or M7 wire whose width is an even multiple
+of the minimum (M6.W.3, M7.W.3), which the doubled clock wires broke in run R23. Local wires take
 the mean of M2 and M3. A leaf is a ``BUFx8`` driving 20 ``SDFHx1`` clock pins along 40 um of wire. All cells named
 below are the LVT cells (``_ASAP7_75t_L``).
 
@@ -432,20 +433,20 @@ table, in ps. Each figure is rounded on its own, so a column can differ from its
 Stage                            ``core_clk``, ``core_clk``, ``fabric_clk``
                                  two gates     ungated
 ================================ ============= ============= ==============
-Root, ``BUFx16f``                31.2          31.2          38.4
-Trunk 1, ``BUFx16f``             37.6          37.6          45.7
-Trunk 2, ``BUFx16f``             34.6          34.6          35.6
-Trunk 3, ``BUFx16f``             43.0          43.0
-First-level gate, ``ICGx8DC``    46.0
+Root, ``BUFx16f``                37.9          37.9          49.2
+Trunk 1, ``BUFx16f``             43.2          43.2          54.5
+Trunk 2, ``BUFx16f``             37.2          37.2          37.0
+Trunk 3, ``BUFx16f``             46.5          46.5
+First-level gate, ``ICGx8DC``    46.1
 Second-level gate, ``ICGx4DC``   31.0
-First leaf, ``BUFx8``                          42.4
-Leaf to flops, ``BUFx8``         55.3          54.2          54.5
-Insertion delay                  278.6         243.0         174.2
+First leaf, ``BUFx8``                          42.8
+Leaf to flops, ``BUFx8``         55.3          54.6          54.6
+Insertion delay                  297.2         261.8         195.2
 ================================ ============= ============= ==============
 
 Both clocks fit the target of 350 ps of insertion delay. The skew estimate is the deepest path of a clock less its
-shallowest. On ``core_clk`` it is 35.6 ps between the gated path and the ungated path with two leaf levels. An ungated
-path with a single leaf level comes to 205.8 ps, which would raise the skew to 72.8 ps, within the 80 ps target by
+shallowest. On ``core_clk`` it is 35.4 ps between the gated path and the ungated path with two leaf levels. An ungated
+path with a single leaf level comes to 224.6 ps, which would raise the skew to 72.6 ps, within the 80 ps target by
 only 7 ps. On ``fabric_clk`` the estimate is 7.5 ps, between a full leaf of 20 flops and a leaf of 10. The budget
 counts rising edges from an ideal clock port and the tree shape described above. It does not count hold buffers on
 clock nets. The built trees are judged against the same targets on their extracted parasitics.

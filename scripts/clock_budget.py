@@ -18,7 +18,10 @@ LIBRARIES   = ["asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_
 DERATE      = 1.05
 PORT_SLEW   = 5.0
 TABLE_SLEW  = 20.0
-NDR_LAYERS  = {"M5", "M6", "M7"}
+# Layers on which the clock rule doubles the width (resistance halved). None since the rule keeps
+# the kit's width, because the rule deck forbids M6 and M7 wires at an even multiple of the
+# minimum width (M6.W.3, M7.W.3); the rule doubles the spacing of M6 and M7 alone.
+NDR_LAYERS  = set()
 
 TOKEN = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)[ \t]*:[ \t]*([^;\n{}]*);?'
                    r'|(\w+)\s*\(([^)]*)\)\s*;|(\}))')

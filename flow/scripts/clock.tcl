@@ -50,9 +50,13 @@ proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM clock pin joins the register leaf net, of its own clock and ungated, whose driver
-# is nearest to the pin.
+# Each SRAM clock pin gets a buffer of its own beside the pin: a copy of the register leaf buffer,
+# of its own clock and ungated, nearest to the pin, driven from the same net as that buffer. On
+# the leaf net itself (until run R23) the pin and its wire made the slowest clock pin of run R23
+# (69.2 ps at TT on clknet_leaf_26_core_clk_regs, whose driver stood 23.5 um from the SRAM's pin).
+set ::sram_clock_buffers 0
 proc attach_macro_clocks {detached} {
+    set block [ord::get_db_block]
     foreach {iterm root} $detached {
         lassign [box_centre [$iterm getBBox]] pin_x pin_y
         set best ""
@@ -72,9 +76,24 @@ proc attach_macro_clocks {detached} {
             }
         }
         if {$best eq ""} { stage_error "no register leaf of [$root getName] for [[$iterm getInst] getName]" }
-        $iterm connect $best
-        puts [format "clock: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-                  [ord::dbu_to_microns $best_distance]]
+        set leaf_buffer ""
+        foreach candidate [$best getITerms] {
+            if {[$candidate isOutputSignal]} { set leaf_buffer [$candidate getInst] }
+        }
+        if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+            stage_error "[$best getName] is driven by [[$leaf_buffer getMaster] getName], not a buffer"
+        }
+        set name [$leaf_buffer getName]_sram[incr ::sram_clock_buffers]
+        set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $pin_net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $copy setLocation $pin_x $pin_y
+        $copy setPlacementStatus PLACED
+        puts [format "clock: %s on %s, a copy of the leaf buffer of %s, whose driver is %.1f um away" \
+                  [[$iterm getInst] getName] $name [$best getName] [ord::dbu_to_microns $best_distance]]
     }
 }
 
@@ -253,7 +272,11 @@ proc split_wide_leaves {max_span} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
-                if {[string match clkbuf_* [[$iterm getInst] getName]]} { set leaf 0 }
+                # A leaf drives register clock pins and the tree builder's dummy loads (clkload*)
+                # alone. A net that also reaches a buffer, delay buffer or clock gate is part of
+                # the tree above the leaves: run R23 took clknet_1_1_0_fabric_clk for a leaf and
+                # left a copy of its buffer at 340 ps of input slew at SS.
+                if {![is_clock_sink $iterm] && ![string match clkload* [[$iterm getInst] getName]]} { set leaf 0 }
                 lappend sinks $iterm
             }
         }
@@ -290,6 +313,72 @@ proc split_wide_leaves {max_span} {
         puts [format "clock: %s cut into %d parts (%d sinks)" [$net getName] [llength $parts] [llength $sinks]]
     }
     puts "clock: $added leaf buffers added"
+    return $added
+}
+
+# Clock nets whose loads see more than limit ps of slew are cut in two across the longer side of
+# their loads, and the second half gets a copy of the driving buffer, driven from the same net, at
+# the centre of its loads. On the extracted block of run R23, eight clock nets passed 120 ps at SS
+# (and five 150 ps): a BUFx24 under each of three lane 0 row gates drove 16 buffers across the
+# lane (up to 209 ps), and delay buffers drove leaf buffers far apart (254 ps). The slew is read on
+# the parasitics in force; nets driven by a port or a clock gate are left, and listed.
+proc pin_slew {iterm} {
+    set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq ""} { return 0 }
+    return [get_property $pin slew_max]
+}
+
+proc split_slow_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set loads {}
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            lappend loads $iterm
+            set slew [pin_slew $iterm]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $limit} continue
+        if {$driver eq "NULL" || [llength $loads] < 2 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            puts [format "clock: %s at %.1f ps of slew, not cut (driven by a port or a gate, or one load)" [$net getName] $worst]
+            continue
+        }
+        lappend slow $net $driver $loads $worst
+    }
+    set added 0
+    foreach {net driver loads worst} $slow {
+        lassign [sinks_span $loads] dx dy
+        set axis [expr {$dx >= $dy ? 0 : 1}]
+        set sorted [lsort -command [list compare_location $axis] $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set buffer [$driver getInst]
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_slew]
+        set part_net [odb::dbNet_create $block [$net getName]_slew]
+        $part_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $part_net
+        foreach iterm [lrange $sorted $half end] {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        foreach target [list $buffer $copy] part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+            set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
+            $target setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+                                [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+            $target setPlacementStatus PLACED
+        }
+        puts [format "clock: %s at %.1f ps of slew cut in two (%d loads)" [$net getName] $worst [llength $loads]]
+        incr added
+    }
+    puts "clock: $added clock buffers added for slew over $limit ps"
     return $added
 }
 

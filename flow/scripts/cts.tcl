@@ -123,14 +123,17 @@ global_connect
 # Non-default rule on clock nets
 # ============================================================================
 
-# Twice the width and spacing on the upper layers, the kit's values below them. The rule on every
-# layer made the detailed router almost twice as slow on the stub design.
+# Twice the spacing on the upper layers, the kit's values below them. The width stays the kit's
+# on every layer: the rule deck forbids an M6 or M7 wire whose width is an even multiple of the
+# minimum (M6.W.3 and M7.W.3), and the doubled width of the clock wires gave run R23's two M6.W.3
+# markers. The rule on every layer made the detailed router almost twice as slow on the stub
+# design.
 set ndr_width   {}
 set ndr_spacing {}
 foreach name $clock_ndr_range {
     set layer  [[ord::get_db_tech] findLayer $name]
     set factor [expr {$name in $clock_ndr_layers ? 2 : 1}]
-    lappend ndr_width   $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
+    lappend ndr_width   $name [ord::dbu_to_microns [$layer getWidth]]
     lappend ndr_spacing $name [expr {$factor * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_double -width $ndr_width -spacing $ndr_spacing

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl - hold on the extracted routed block, in the place of the ECO
+# eco.tcl - hold repair on the extracted routed block, rerouting only the changed nets
 # ----------------------------------------------------------------------------
 
 set flow_corners {ss ff}
@@ -24,43 +24,118 @@ write_spef $eco_dir/routed.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $eco_dir/routed.spef
 }
+stage_report eco_routed
 
 # ============================================================================
-# Hold after routing
+# Delay cells in front of the hold misses
 # ============================================================================
 
-# The global-routing stage puts delay cells in front of the hold misses on its own parasitics
-# (flow/scripts/hold.tcl); this stage reads what still misses on extracted parasitics. It adds no
-# cell yet, because no reroute of only the changed nets has worked on this block: in a new
-# session the router took every net up again after the changed nets' wires were removed and
-# routed by incremental global routing (run R21: 2,166,835 violations at 40% of its first pass),
-# and in the routing stage's own session the ECO stopped with STA-0107 when it read the extracted
-# parasitics per corner (run R23). The routed block is therefore kept as it is, each endpoint
-# under the margin is listed here and counted in reports/eco.rpt, and the sign-off's slack check
-# judges the hold of the block.
+# The global-routing stage puts delay cells in front of the hold misses on its own parasitics;
+# this stage takes what still misses on the extracted parasitics (flow/scripts/hold.tcl), in one
+# round, since each round costs a router session. The margin covers the new nets, which have no
+# extracted parasitics when the misses are read.
 source flow/scripts/hold.tcl
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps   8
+set eco_setup_reserve_ps 60
+set eco_delay_cell       HB2xp67_ASAP7_75t_L
 
-set misses [hold_misses $eco_hold_margin_ps]
-set count [expr {[llength $misses] / 2}]
-foreach {pin slack} $misses {
-    puts [format "eco: under %d ps of hold slack: %s at %.1f ps" $eco_hold_margin_ps [get_full_name $pin] $slack]
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-puts "eco: $count endpoints under $eco_hold_margin_ps ps of hold slack on extracted parasitics; no cell added, the routed block is kept"
+
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell 1 eco_hold]
+foreach pattern $dont_use_place {
+    set_dont_use [get_lib_cells $pattern]
+}
+
+# ============================================================================
+# Legalisation and routing of the changed nets
+# ============================================================================
+
+# Every cell that was there before is locked, so that only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net with a new or moved pin are removed; incremental global routing gives
+# those nets new guides and keeps every other net's (run R24: 542 nets rerouted, the guides of the
+# 162,997 others unchanged).
+set changed_nets [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        incr moved
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $added delay cells, $moved cells that were there before changed, [dict size $changed_nets] nets routed again"
+global_route -end_incremental -verbose
+global_connect
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# A first pass over the die, which keeps the routed nets and routes the changed ones, then passes
+# that rip up only the violations' nets (the schedule's steps as in flow/scripts/detail_route.tcl).
+set eco_route_schedule {
+    {7  0 3   8   0   8 0.95 1 1}
+    {5 -5 3   8   8   8 0.95 0 1}
+    {5 -2 4   8   8   8 0.95 0 1}
+    {5 -3 6   8   8  16 0.95 0 0}
+}
+detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr
+foreach step $eco_route_schedule {
+    drt::step_dr {*}$step
+}
+drt::step_end
+if {![design_is_routed]} { stage_error "nets are left unrouted" }
 
 # ============================================================================
 # Database and report
 # ============================================================================
 
-file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
-file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
+write_db $build_dir/eco.odb
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $eco_dir/eco.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $eco_dir/eco.spef
+}
 stage_report eco
 
+set left [expr {[llength [hold_misses 0]] / 2}]
 set drc_file [open $build_dir/reports/eco.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 set output [open $build_dir/reports/eco.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
-puts $output [format "%-16s %d" hold_misses $count]
+puts $output [format "%-16s %d" hold_cells $added]
+puts $output [format "%-16s %d" hold_misses $left]
 close $output
-puts "eco: $violations violations left"
+puts "eco: $violations violations left, $left endpoints miss hold on extracted parasitics"

@@ -35,6 +35,21 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # ============================================================================
+# Clock nets over the slew limit
+# ============================================================================
+
+# The trees are built on estimated clock wires; on the routed wires some of their nets exceed the
+# 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps on the global routes are cut in two,
+# and the block is routed again from the start: after an incremental route around the cut, the
+# resizer stopped on EST-0104 (inconsistent parasitics state).
+if {[split_slow_clock_nets 120] > 0} {
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
 # Repair on routed parasitics
 # ============================================================================
 
@@ -49,10 +64,16 @@ if {[info exists ::env(FLOW_SETUP_PASSES)] && $::env(FLOW_SETUP_PASSES) ne ""} {
 if {[info exists ::env(FLOW_GLOBAL_ROUTE_REPAIR)] && $::env(FLOW_GLOBAL_ROUTE_REPAIR) ne ""} {
     set global_route_repair $::env(FLOW_GLOBAL_ROUTE_REPAIR)
 }
+# Slew and capacitance are repaired with the flow's margins, as at the earlier stages: without
+# them, run R23's extracted block had signal pins up to 0.21 ns of slew against 0.15 ns. Setup is
+# repaired with a margin over the step to extracted parasitics and the delay cells below: in run
+# R23 the repair ended at +1.2 ps, the stage at -74.5 ps once the delay cells were in, and the
+# extracted block at -46.2 ps.
+set grt_setup_margin_ps 30
 if {$global_route_repair} {
-    repair_design
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     if {$cts_setup_passes > 0} {
-        repair_timing -setup -setup_margin $setup_margin_ps \
+        repair_timing -setup -setup_margin $grt_setup_margin_ps \
             -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
     }
     global_route -start_incremental
@@ -70,7 +91,9 @@ if {$global_route_repair} {
 # and extracted). Delay cells go in front of the failing endpoints here, before detailed
 # routing, so that the router places and routes them with every other net (flow/scripts/hold.tcl).
 source flow/scripts/hold.tcl
-set grt_hold_margin_ps     5
+# 10 ps over the global-routing parasitics: with 5 ps, run R23's extracted block missed hold at FF
+# by up to 15.1 ps on 47 endpoints.
+set grt_hold_margin_ps     10
 set grt_setup_reserve_ps   60
 set grt_hold_cell          HB2xp67_ASAP7_75t_L
 set grt_hold_rounds        4
@@ -84,6 +107,18 @@ foreach pattern $dont_use_place {
 detailed_placement
 global_route -end_incremental -verbose \
     -congestion_report_file $build_dir/reports/global_route.hold.rpt
+
+# Setup once more on the global-routing parasitics with the delay cells in, without removing
+# buffers, so that the delay cells stay.
+if {$global_route_repair && $cts_setup_passes > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_buffer_removal \
+        -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -verbose \
+        -congestion_report_file $build_dir/reports/global_route.setup.rpt
+}
 
 check_placement -verbose
 global_connect

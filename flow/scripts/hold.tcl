@@ -21,9 +21,11 @@ proc hold_misses {margin} {
     return $misses
 }
 
+# The centre of the pin's own shapes. The instance's centre put the delay cells of SRAM inputs in
+# the middle of the macro, so that legalisation left them far from the pin (run R23: HB2xp67
+# cells driving SRAM pins at up to 166 ps of slew at SS).
 proc pin_location {pin} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
