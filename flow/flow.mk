@@ -165,9 +165,8 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
 
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
-# Hold on the routed block, on extracted parasitics (flow/scripts/eco.tcl), in the ECO's place: it
-# lists the endpoints that still miss and keeps the routed block, since no reroute of only the
-# changed nets has yet worked on this block; the sign-off's slack check judges the hold.
+# Hold repair on the extracted routed block (flow/scripts/eco.tcl): delay cells in front of the
+# endpoints that still miss, with only the changed nets routed again.
 FLOW_FILL_SOURCE := eco
 
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
