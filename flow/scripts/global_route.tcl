@@ -35,21 +35,6 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # ============================================================================
-# Clock nets over the slew limit
-# ============================================================================
-
-# The trees are built on estimated clock wires; on the routed wires some of their nets exceed the
-# 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps on the global routes are cut in two,
-# and the block is routed again from the start: after an incremental route around the cut, the
-# resizer stopped on EST-0104 (inconsistent parasitics state).
-if {[split_slow_clock_nets 120] > 0} {
-    detailed_placement
-    global_route -congestion_iterations 100 -verbose \
-        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
-    estimate_parasitics -global_routing
-}
-
-# ============================================================================
 # Repair on routed parasitics
 # ============================================================================
 
@@ -118,6 +103,21 @@ if {$global_route_repair && $cts_setup_passes > 0} {
     detailed_placement
     global_route -end_incremental -verbose \
         -congestion_report_file $build_dir/reports/global_route.setup.rpt
+}
+
+# ============================================================================
+# Clock nets over the slew limit
+# ============================================================================
+
+# The trees are built on estimated clock wires; on the global routes some of their nets exceed
+# the 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps are cut in two, and the block is
+# routed again from the start. This comes last, since the resizer stopped on EST-0104
+# (inconsistent parasitics state) after the cut, with or without a new global route.
+estimate_parasitics -global_routing
+if {[split_slow_clock_nets 120] > 0} {
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 }
 
 check_placement -verbose
