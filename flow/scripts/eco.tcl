@@ -56,6 +56,34 @@ foreach pattern $dont_use_place {
 }
 
 # ============================================================================
+# Fallback: the routed block as it is
+# ============================================================================
+
+# Keeps the routed block, with the reason written to the stage's report; sign-off then judges the
+# hold misses listed above.
+proc keep_routed_block {reason} {
+    global build_dir
+    puts "eco: routed block kept: $reason"
+    file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+    file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
+    set output [open $build_dir/reports/eco.rpt w]
+    puts $output "stage            eco"
+    puts $output "eco_routed       no ($reason)"
+    close $output
+    exit 0
+}
+
+# Run R24 (774 delay cells on run R23's routed block) took the router's first pass from no
+# violation at 20% to 941,408 at 30%, and its second pass stopped on DRT-0255, while 280 cells on
+# the same block ended the first pass with 624 violations. Above eco_max_cells the cells are not
+# routed, and a routing that fails or ends with more than eco_max_violations keeps the routed
+# block as well.
+set eco_max_cells      400
+set eco_max_violations 50
+if {$added == 0} { keep_routed_block "no endpoint under $eco_hold_margin_ps ps" }
+if {$added > $eco_max_cells} { keep_routed_block "$added delay cells needed, more than $eco_max_cells" }
+
+# ============================================================================
 # Legalisation and routing of the changed nets
 # ============================================================================
 
@@ -110,12 +138,19 @@ set eco_route_schedule {
     {5 -2 4   8   8   8 0.95 0 1}
     {5 -3 6   8   8  16 0.95 0 0}
 }
-detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr
-foreach step $eco_route_schedule {
-    drt::step_dr {*}$step
-}
-drt::step_end
-if {![design_is_routed]} { stage_error "nets are left unrouted" }
+set failed [catch {
+    detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr
+    foreach step $eco_route_schedule {
+        drt::step_dr {*}$step
+    }
+    drt::step_end
+} message]
+if {$failed} { keep_routed_block "the router stopped: $message" }
+if {![design_is_routed]} { keep_routed_block "nets are left unrouted" }
+set drc_file [open $build_dir/reports/eco.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+if {$violations > $eco_max_violations} { keep_routed_block "$violations router violations, more than $eco_max_violations" }
 
 # ============================================================================
 # Database and report
@@ -130,9 +165,6 @@ foreach corner $flow_corners {
 stage_report eco
 
 set left [expr {[llength [hold_misses 0]] / 2}]
-set drc_file [open $build_dir/reports/eco.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
 set output [open $build_dir/reports/eco.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
 puts $output [format "%-16s %d" hold_cells $added]
