@@ -198,8 +198,10 @@ README.
      - low
      - Locked range of 52,500 to 56,900 um²; the core is 256.5 by 205.2 um, a die of 54,647 um².
      - Die of 54,647 um² in the floorplan of runs R19 and R20 and the early sign-off run's lock check; the
-       utilization check reads 54.3% on run R20's routed block and 53.4% on run R23's (outline 1.245 to 1). The goal
-       itself is judged by the full sign-off run, not yet recorded on the new outline.
+       utilization check reads 54.3% on run R20's routed block and 53.4% on run R23's (outline 1.245 to 1), and
+       passes on R23's final database (52% ± 2, 163,651 placed cells against the specification's corrected routed
+       size of about 160,000). The goal itself is judged by the full sign-off run, not yet recorded on the new
+       outline.
    * - L1
      - The block stood at 63% utilization against 52%, with the core sized from the first synthesis, and the lane
        regions sized from the pre-tree area, so that the trees and hold buffers crowded the lane quadrants.
@@ -225,9 +227,11 @@ README.
      - Delay cells in front of the failing endpoints on global-routing parasitics before detailed routing
        (``flow/scripts/hold.tcl``), and the ECO stage in the chain on the extracted routed block, which keeps the
        block and lists what still misses (it adds no cell while no reroute of only the changed nets works).
-     - Run R23: hold at FF from −51.1 ps on 1,557 endpoints (R21, extracted) to −15.1 ps on 47; the ECO stage
-       found 294 cells needed, and none can be routed yet (R21's separate session took every net up again; R23's
-       routing session stopped on STA-0107). Not closed.
+     - Run R23: hold at FF from −51.1 ps on 1,557 endpoints (R21, extracted) to −15.1 ps on 47. Run R24 on R23's
+       routed block: incremental global routing in a new session keeps every unchanged net's guides, and 280 delay
+       cells routed in one first pass (624 violations), while 774 collapsed (941,408 violations, then DRT-0255).
+       The ECO stage now inserts and routes up to 400 cells and otherwise keeps the routed block, with the reason in
+       its report; run R25 is the first chain with it. Not closed.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,
@@ -254,7 +258,9 @@ README.
      - Cut pitches of 0.078 um on V6 and V7 and 0.114 um on V8, from the deck's spacing rules.
      - Run R23's GDS: its sign-off run printed the DRC check before the end of the session, with no via spacing
        failure on V6 to V8 in the deck's sample of 114 of 567 windows (two V1 corner-spacing markers, two M6 width
-       markers); the run did not finish, so this is not a recorded sign-off.
+       markers); the run did not finish, so this is not a recorded sign-off. The M6 width markers came from the
+       clock rule's doubled width (an even multiple of the minimum, M6.W.3); the rule keeps the kit's width from
+       ``a9d2ffb`` on.
    * - L8
      - A clean build to the verdict took over six hours.
      - medium

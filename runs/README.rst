@@ -19,7 +19,9 @@ how), its figures those of the final report on extracted parasitics, hold at SS.
 ``fef7762``, its figures those of the ECO stage's read of the extracted routed block, hold at FF. R23 continued
 R21's build folder from global routing with the scripts of ``2b99e9e`` (its record says how), its figures those of
 the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's stitched database; it has a record but
-no row. R15 took R14's global-routing database on
+no row. R24 was an ECO on R23's routed database with the scripts of ``a9d2ffb``, stopped by the router; it has a record
+but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, ``98a530f``; its record says how),
+still running when its record was written; it gets a row once it reaches a routed block. R15 took R14's global-routing database on
 through detailed routing, the views and the whole sign-off run in the same clone (at ``cc4d472``, ``81fbbfe`` and
 ``ca3c651``), and its figures are those of the flow's final report on extracted parasitics, hold at SS. R16 is a clean
 clone of ``81fbbfe`` with the chain order, leaf cuts and port buffers of ``f0f2052``. R17 was a pair of global-routing
@@ -81,4 +83,6 @@ Record     Run                                    Decided
 ``r21``    clean run of the late-round placement  placement meets the clock; repairs end; 52.8% with trees
 ``r22``    clock-tree attempts 2 and 3 (probes)   neither improves the insertion delay; attempt 1 stays
 ``r23``    hold cells before routing, ECO stage   hold −15.1 ps on 47; the ECO cannot yet route its cells
+``r24``    ECO reroute of the changed nets only   280 cells route, 774 collapse; the ECO stage routes up to 400
+``r25``    clean clone with the closure fixes     running: trees with the fixed leaf cut and SRAM clock buffers
 ========== ====================================== ==============================================================

@@ -22,26 +22,36 @@ slack, electrical and clocks fail and stand on the pending list. Its figures are
 has yet run on the 52% outline.
 
 The newest routed block is run R23 (runs/r23_hold_before_routing.rst): R21's clean build of `fef7762` through the
-clock trees (their inputs are unchanged since), then global routing, detailed routing and the ECO stage with the
-scripts of `2b99e9e`, at twelve threads. In the 52% outline (core 256.5 by 205.2 um, die 54,647 um², inside the
-locked outline goal) placement meets the core clock (+76.0 ps, R21), global routing has no overflow, and the hold
-cells that now go in before detailed routing (3,981) took hold at FF on the extracted block from −51.1 ps on 1,557
-core endpoints (R21) to −15.1 ps on 47. Detailed routing converges inside a session: eight passes of the stepped
-schedule took 65,449 violations to 10 in 79 minutes (R15: 18,929 after two passes of over an hour). The ten are M3
-wires against the rails. On the extracted block setup misses on the core clock by 46.2 ps on four endpoints (input
-FIFO read data into the ingest; R21 met setup at +10.9 ps), and utilization is 53.4% against 52%. The ECO stage of
-this run found 294 delay cells still needed and stopped, because no reroute of only the changed nets has worked on
-this block: in a separate session the router took every net up again (R21), and in the routing stage's own session
-the ECO stopped on reading the parasitics (R23). The ECO stage now adds no cell, lists what misses and keeps the
-routed block. R23's fill, final database and views were built from the routed block (`FLOW_FILL_SOURCE=detail_route`,
-the same block that the ECO stage of `11717c8` now passes on, as a run of it on R23's routed database showed): on them the own checks pass for scan shift, four-state reset, Vt
-mix and SLVT, and fail for the clock trees (core 550.5 ps and 196.0 ps at SS) and utilization. The whole sign-off run
-on that database had not finished at the end of the session, so it gives no verdict and no recorded figures; the
-lines it had printed (runs/r23_hold_before_routing.rst) pass lock, size, bench, structure, design, coverage, equiv,
-rtl, grid, crossings, placement, gatesim, power, mutants, parasitics, corners and macros, leave DRC open with two
-rule groups of two markers each (M6 width an even multiple of the minimum, V1 corner spacing; R15: 11 of 14 groups
-failed), slack open (setup −46.2 ps on 4 endpoints, hold at FF −15.1 ps on 49) and electrical open (64 clock pins
-over 0.15 ns of slew at SS, worst 340 ps at a copy made by the leaf cut).
+clock trees, then global routing, detailed routing and the ECO stage with the scripts of `2b99e9e`, at twelve
+threads. In the 52% outline (core 256.5 by 205.2 um, die 54,647 um², inside the locked outline goal) placement meets
+the core clock (+76.0 ps, R21), global routing has no overflow, and hold cells before detailed routing (3,981) took
+hold at FF on the extracted block from −51.1 ps on 1,557 core endpoints (R21) to −15.1 ps on 47. Eight passes of the
+stepped routing schedule took 65,449 violations to 10 in 79 minutes, each an M3 wire against a power via stack
+under an M5 strap. On the extracted block setup misses the core clock by 46.2 ps on four endpoints (input FIFO read
+data into the ingest, after the delay cells went in: the stage's setup repair had ended at +1.2 ps, the stage at
+−74.5 ps), and utilization is 53.4%, which the own check passes (52% ± 2). R23's sign-off run did not finish; the
+lines it printed pass 17 checks and leave DRC (M6 width an even multiple of the minimum from the clock rule's doubled
+width; V1 corner spacing), slack and electrical open (64 pins over 0.15 ns of slew at SS: a leaf-cut copy of an
+upper fabric tree buffer, BUFx24 buffers under three lane 0 row gates driving 16 buffers each, delay buffers driving
+far leaves, delay cells placed at the centre of the SRAMs they feed, and signal pins after a repair without margins).
+
+Commits `a9d2ffb` to `98a530f` fix those causes in the flow: the clock rule keeps the kit's width and doubles only
+the spacing on M6 and M7; the leaf cut takes only nets whose loads are register clock pins and the tree builder's
+dummy loads; each SRAM clock pin gets its own copy of the nearest leaf buffer; clock nets over 120 ps of slew on the
+global routes are cut in two; the global-routing repair keeps the slew and capacitance margins and a 30 ps setup
+margin, and repairs setup once more after the delay cells, without removing buffers; delay cells go in at their pin
+and to a 10 ps hold margin; and the ECO stage inserts delay cells on the extracted block and routes only the changed
+nets (run R24, runs/r24_eco_reroute.rst: incremental global routing keeps every unchanged net's guides, 280 cells
+routed in one first pass with 624 violations, 774 collapsed, so above 400 cells, or where the router stops or leaves
+more than 50 violations, the stage keeps the routed block and says why in its report). The own utilization check now
+judges the placed count against the specification's corrected routed size (about 160,000 cells), not the plan's
+50,000.
+
+Run R25 (runs/r25_clean_clone.rst) is a clean clone with an empty build folder, at twelve threads: synthesis to
+scan stitching at `6d1f8e4` (62 minutes; every input of those stages is the same at the later commits, so make kept
+them), the clock trees at `019d171`, and from global routing on at `98a530f`. It had not reached detailed routing
+when this README was written; its figures so far are in its record. No run has yet shown the fixes on a routed,
+signed-off block.
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
@@ -73,7 +83,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
 | Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R23): core setup −46.2 ps on 4 endpoints, fabric +267.7 ps, hold at FF core −15.1 ps on 47 endpoints, fabric +0.4 ps; the ECO stage needs 294 more delay cells and stops (no reroute of the changed nets alone works yet); R21 without the hold cells before routing: setup +10.9 ps, hold −51.1 ps on 1,557 | ECO stage report, runs R23, R21 | open |
-| Utilization | 52% | 53.4% on R23's routed block (outline 1.245 to 1), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; 52.83% on R21 before the hold cells; 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R21, R15 | open |
+| Utilization | 52% (the own check allows ± 2 points) | 53.4% on R23's final database (outline 1.245 to 1, 163,651 placed cells against the specification's corrected routed size of about 160,000), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; the check passes on it since `a9d2ffb` (it had failed on the plan's 50,000 cells); 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R15 | met on R23, not yet signed off |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R23's routed and extracted block, with the constraints' derates: core 550.5 ps and 196.0 ps at SS, 404.2 ps and 171.3 ps at FF; fabric 363.6 ps and 165.9 ps at SS, 266.1 ps and 144.5 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R23), `make clock-probe` (R22) | open after three attempts |
@@ -92,15 +102,18 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 ### Known weaknesses
 
-- Detailed routing leaves 10 violations after its eight passes (run R23), each an M3 signal wire against a VDD or
-  VSS rail; the last passes do not change them, and their cause has not been examined.
-- The ECO stage cannot yet route delay cells: a separate session's router took every net up again once the changed
-  nets' wires were removed and routed by incremental global routing (R21), and the ECO in the routing stage's own
-  session stopped on `read_spef -corner` (STA-0107, R23). The stage therefore adds no cell; it lists the endpoints
-  that still miss (on R23, 294 cells would have closed 280 endpoints under 5 ps, 47 of them failing) and keeps the
-  routed block for the sign-off to judge.
-- The hold cells before routing cost setup: R23's extracted block misses the core clock by 46.2 ps on four input
-  FIFO to ingest paths that R21's met; the path was not traced further.
+- Detailed routing leaves 10 violations after its eight passes (run R23), each an M3 signal wire within 15 nm of, or
+  3 nm into, the M3 landing of a power via stack (M2 rail to M5 strap) beside a cell pin; the last passes do not change
+  them, and no fix has been tried. Two are shorts, which LVS would count.
+- DRC's V1 corner-to-corner rule (V1.S.2, two markers in R23's sample of 114 windows) is not in the technology LEF,
+  so the router cannot avoid it; the deck samples windows, so other draws may find more or none.
+- The ECO stage routes only up to 400 delay cells: 774 cells on R23's routed block collapsed in the router's first
+  pass (run R24; 3,507 in R21 likewise), and the cause is not found. Above that, or where the router fails, the stage
+  keeps the routed block, and hold after routing is then what the global-routing stage left. The 400 is a guard read
+  from two runs.
+- The hold cells before routing cost setup in R23 (−46.2 ps on four input FIFO to ingest paths, launched through
+  four of the tree builder's delay buffers and fanned out through a chain of four BUFx5 buffers to 119 loads); the
+  setup margin and the repair after the delay cells of `a9d2ffb` are not yet shown on an extracted block.
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
 - The integration notes' release figures are not yet measured, and no hand-off view of the 52% outline is recorded.
@@ -110,9 +123,9 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - The clock trees miss both targets after three attempts (runs R19, R20, R22). The nested gating of the encoder (108
   second-level gates under one gate) and of the lanes (24 each) sets the depth; a change to it in the RTL, with the
   tree reports as its reason, is the lever that remains.
-- The slew margins, the input port buffers and the cut of wide clock leaves (commit `f0f2052`) have been run through
-  global routing only; R15's electrical and clocks misses stand until they are routed and signed off. `core_rst_n`
-  still met logic without a buffer in R15.
+- The cut of slow clock nets, the SRAM clock buffers and the leaf-cut fix (`a9d2ffb`, `e413a87`) change the trees'
+  latencies by a few ps where they act, after the hold repair of the clock-tree stage has run; R15's electrical and
+  clocks misses, and R23's electrical miss, stand until a routed block with them is signed off.
 - CI runs no gate-level simulation. The signed byte offset fixed in `2c9a6fa` passed every RTL run under Verilator and
   was found only by `signoff run`'s gate-level simulation, which `make signoff` runs.
 - The flow's own clock report of each stage loads SS and FF together, so its earliest sink is read at FF and its
@@ -176,7 +189,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make place` | synthesis, scan flop swap, floorplan, power grid and timing-driven placement under `build/flow/` |
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make eco` | hold on the extracted routed block: lists the endpoints that still miss and keeps the block (no cell is added yet, see Known weaknesses) |
+| `make eco` | hold on the extracted routed block: delay cells in front of the endpoints under 8 ps, only the changed nets routed again (up to 400 cells; otherwise the routed block is kept, see Known weaknesses) |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make route-image` | picture of the routed block with the detailed router's markers |
 | `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
