@@ -21,7 +21,8 @@ R21's build folder from global routing with the scripts of ``2b99e9e`` (its reco
 the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's stitched database; it has a record but
 no row. R24 was an ECO on R23's routed database with the scripts of ``a9d2ffb``, stopped by the router; it has a record
 but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, ``98a530f``; its record says how),
-still running when its record was written; it gets a row once it reaches a routed block. R15 took R14's global-routing database on
+its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run was still
+running when its record was written. R15 took R14's global-routing database on
 through detailed routing, the views and the whole sign-off run in the same clone (at ``cc4d472``, ``81fbbfe`` and
 ``ca3c651``), and its figures are those of the flow's final report on extracted parasitics, hold at SS. R16 is a clean
 clone of ``81fbbfe`` with the chain order, leaf cuts and port buffers of ``f0f2052``. R17 was a pair of global-routing
@@ -53,6 +54,7 @@ R19   placement, no setup repair   −1,339.1   −2,475,894     +14        n/a 
 R20   routing trial, no repair     −460.7     −173,287       −32.2      0          112    54.3%   22,619
 R21   detailed routing, extracted  +10.9      0              −51.1      0          16     52.8%   21,825
 R23   ECO stage, extracted         −46.2      −113.4         −15.1      0          10     53.4%   22,115
+R25   ECO stage, extracted         −4.0       −4.0           −48.6      0          14     53.2%   21,996
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -84,5 +86,5 @@ Record     Run                                    Decided
 ``r22``    clock-tree attempts 2 and 3 (probes)   neither improves the insertion delay; attempt 1 stays
 ``r23``    hold cells before routing, ECO stage   hold −15.1 ps on 47; the ECO cannot yet route its cells
 ``r24``    ECO reroute of the changed nets only   280 cells route, 774 collapse; the ECO stage routes up to 400
-``r25``    clean clone with the closure fixes     running: trees with the fixed leaf cut and SRAM clock buffers
+``r25``    clean clone with the closure fixes     setup −4.0 ps; hold broken by the clock cut after the delay cells
 ========== ====================================== ==============================================================

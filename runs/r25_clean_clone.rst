@@ -1,5 +1,5 @@
 ==============================================
-R25: clean clone with the closure fixes (running)
+R25: clean clone with the closure fixes
 ==============================================
 
 Run R25 is a clean clone of the repository with an empty build folder, at twelve threads for every stage
@@ -59,7 +59,72 @@ core clock 229.0 ps to 522.2 ps rising.
 Global routing
 ==============
 
-Running when this record was written. The first global route had no overflow (29.59% of the M2 to M7 resources).
-The repair with the flow's margins found 133 slew violations and inserted 150 buffers in 85 nets; setup repair on
-the global-routing parasitics started with 315 endpoints under the 30 ps margin (worst −60.6 ps), and the delay
-cells' first round found 1,365 endpoints under the 10 ps hold margin.
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 133 slew violations.
+   [INFO RSZ-0038] Inserted 150 buffers in 85 nets.
+   [INFO RSZ-0094] Found 315 endpoints with setup violations.
+       final |  0 | 130 | 2 | 0 | 4 | +0.0% | 30.510 | ...
+   hold: 1784 delay cells added; 0 endpoints still under 10 ps, 0 of them left for lack of setup slack
+   [INFO RSZ-0094] Found 39 endpoints with setup violations.
+       final |  0 |  13 | 1 | 0 | 3 | +0.0% | 30.156 | ...
+   clock: clknet_1_1_0_fabric_clk_regs at 220.7 ps of slew cut in two (10 loads)
+   clock: 10 clock buffers added for slew over 120 ps
+   stage            global_route
+   utilization_pct  53.15
+   setup core_clk                 wns     -21.1 ps  tns       -33.8 ps  failing 2
+   hold  core_clk                 wns     -34.0 ps  tns     -5200.6 ps  failing 739
+   hold  fabric_clk               wns     -66.4 ps  tns     -4753.2 ps  failing 114
+   run time 2240.38 s and peak memory 6016336 kB
+
+No overflow (29.59% of the M2 to M7 resources at the first route). The repair with margins and the setup margin did
+what they were for: setup repaired to +30.5 ps over the margin, and again to +30.2 ps with the delay cells in. The
+delay cells (1,784) left no endpoint under 10 ps. Then the cut of the slow clock nets, which comes last because the
+resizer stopped on EST-0104 after it, undid the hold: the copies speed the clock to half of each cut net's loads, and
+the stage ended at −34.0 ps on 739 core endpoints and −66.4 ps on 114 fabric endpoints. **The cut must come before the
+delay cells**; that needs a way past EST-0104 (a re-estimate on placement parasitics before the global-routing one
+is being tried). The repair with margins made the stage slow: 37 minutes against R23's 18.
+
+Detailed routing, ECO and sign-off
+==================================
+
+.. code-block:: text
+
+   stage            detail_route
+   setup core_clk                 wns      26.8 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns     -32.8 ps  tns       -92.8 ps  failing 9
+   drc_violations   14
+   run time 3772.67 s and peak memory 25414024 kB
+   stage            eco_routed                     (extracted, SS and FF)
+   setup core_clk                 wns      -4.0 ps  tns        -4.0 ps  failing 1
+   hold  core_clk                 wns     -48.6 ps  tns     -4891.2 ps  failing 736
+   hold  fabric_clk               wns     -58.1 ps  tns     -3588.3 ps  failing 114
+   hold: 1717 delay cells added; 498 endpoints still under 8 ps, 0 of them left for lack of setup slack
+   eco: routed block kept: 1717 delay cells needed, more than 400
+   run time 287.64 s
+
+Detailed routing converged in 63 minutes (R23: 79) to 14 violations: eight M3 spacings and one M3 short against the
+power via stacks as before, three M2 end-of-line keep-outs, one M2 end-of-line spacing, one M1 spacing. On the
+extracted block setup misses by 4.0 ps on one endpoint (R23: −46.2 ps on four), so the setup margin works. Hold is
+far worse than R23's (−15.1 ps on 47) for the reason above, and the ECO stage, needing 1,717 cells, kept the routed
+block as its guard says.
+
+The sign-off run (``make signoff``) was still running when this record was written. Its first lines:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, equiv, placement, coverage, rtl, gatesim, grid, mutants, crossings
+   OPEN  drc          3 of 4 items passed, 1013 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ... : 23nm' at (92.45, 172.43)
+   OPEN  lvs          6 of 7 items passed, 1243 s
+           fail shorts: 1 shorts: VDD to g_lane[3].u_lane._11553_
+
+The M6 width rule no longer fails: the clock rule's kit width removed it. V1.S.2 stands with one marker in the deck's
+sample, and LVS finds the one M3 short that the router left (R15: 1,147 shorts).
+
+Stage times
+-----------
+
+Synthesis to stitching 62.3 minutes, clock trees 13.4, global routing 37.3, detailed routing 62.9, ECO 4.8, fill 2.7,
+final 3.4, views about 8; the sign-off run to its last line is not yet known. Without the sign-off run this is
+3 hours 15 minutes.

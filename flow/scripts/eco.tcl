@@ -66,6 +66,9 @@ proc keep_routed_block {reason} {
     puts "eco: routed block kept: $reason"
     file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
     file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
+    # A copy keeps its source's time, older than the stage's stamp, so make would run the stage
+    # again each time (run R25).
+    file mtime $build_dir/eco.odb [clock seconds]
     set output [open $build_dir/reports/eco.rpt w]
     puts $output "stage            eco"
     puts $output "eco_routed       no ($reason)"

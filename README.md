@@ -48,10 +48,16 @@ judges the placed count against the specification's corrected routed size (about
 50,000.
 
 Run R25 (runs/r25_clean_clone.rst) is a clean clone with an empty build folder, at twelve threads: synthesis to
-scan stitching at `6d1f8e4` (62 minutes; every input of those stages is the same at the later commits, so make kept
-them), the clock trees at `019d171`, and from global routing on at `98a530f`. It had not reached detailed routing
-when this README was written; its figures so far are in its record. No run has yet shown the fixes on a routed,
-signed-off block.
+scan stitching at `6d1f8e4` (every input of those stages is the same at the later commits, so make kept them), the
+clock trees at `019d171`, and from global routing on at `98a530f`. It shows what the fixes did on a routed block:
+setup on the extracted block −4.0 ps on one endpoint (R23: −46.2 ps on four); detailed routing 14 violations in 63
+minutes; DRC with one rule failing (V1.S.2, one marker; the M6 width markers are gone); LVS with one short (an M3 wire
+against a power via stack; R15: 1,147). Hold got worse: the cut of slow clock nets, placed after the delay cells
+because the resizer stopped on EST-0104 after it, sped half of each cut net's loads and left −34.0 ps (core, 739
+endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.1 ps on the extracted block; the ECO stage
+needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
+cells. R25's sign-off run was still running when this was written, so it has no verdict yet; the stages before it
+took 3 hours 15 minutes.
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
