@@ -35,6 +35,24 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # ============================================================================
+# Clock nets over the slew limit
+# ============================================================================
+
+# The trees are built on estimated clock wires; on the global routes some of their nets exceed the
+# 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps are cut in two and the block is routed
+# again, before any repair, since a cut speeds the clock to half of the net's loads: after the
+# delay cells it undid the hold repair (run R25: -34.0 ps on 739 core endpoints). Parasitics are
+# estimated from placement once before the global-routing ones, or the resizer stops on EST-0104
+# (inconsistent parasitics state), as it did with the global-routing estimate alone.
+if {[split_slow_clock_nets 120] > 0} {
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
 # Repair on routed parasitics
 # ============================================================================
 
@@ -103,21 +121,6 @@ if {$global_route_repair && $cts_setup_passes > 0} {
     detailed_placement
     global_route -end_incremental -verbose \
         -congestion_report_file $build_dir/reports/global_route.setup.rpt
-}
-
-# ============================================================================
-# Clock nets over the slew limit
-# ============================================================================
-
-# The trees are built on estimated clock wires; on the global routes some of their nets exceed
-# the 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps are cut in two, and the block is
-# routed again from the start. This comes last, since the resizer stopped on EST-0104
-# (inconsistent parasitics state) after the cut, with or without a new global route.
-estimate_parasitics -global_routing
-if {[split_slow_clock_nets 120] > 0} {
-    detailed_placement
-    global_route -congestion_iterations 100 -verbose \
-        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 }
 
 check_placement -verbose
