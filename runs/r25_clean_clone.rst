@@ -82,8 +82,9 @@ what they were for: setup repaired to +30.5 ps over the margin, and again to +30
 delay cells (1,784) left no endpoint under 10 ps. Then the cut of the slow clock nets, which comes last because the
 resizer stopped on EST-0104 after it, undid the hold: the copies speed the clock to half of each cut net's loads, and
 the stage ended at −34.0 ps on 739 core endpoints and −66.4 ps on 114 fabric endpoints. **The cut must come before the
-delay cells**; that needs a way past EST-0104 (a re-estimate on placement parasitics before the global-routing one
-is being tried). The repair with margins made the stage slow: 37 minutes against R23's 18.
+delay cells**; that needs a way past EST-0104: a probe on R21's trees found that an estimate from placement ahead of the
+global-routing one lets ``repair_design`` start after the cut, and ``67ffa3e`` moves the cut ahead of the repairs
+with it (not yet run through the chain). The repair with margins made the stage slow: 37 minutes against R23's 18.
 
 Detailed routing, ECO and sign-off
 ==================================
