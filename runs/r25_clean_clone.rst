@@ -110,7 +110,7 @@ extracted block setup misses by 4.0 ps on one endpoint (R23: −46.2 ps on four)
 far worse than R23's (−15.1 ps on 47) for the reason above, and the ECO stage, needing 1,717 cells, kept the routed
 block as its guard says.
 
-The sign-off run (``make signoff``) was still running when this record was written. Its first lines:
+The sign-off run (``make signoff``) was still running when this record was written. The lines it had printed:
 
 .. code-block:: text
 
@@ -120,7 +120,18 @@ The sign-off run (``make signoff``) was still running when this record was writt
    OPEN  lvs          6 of 7 items passed, 1243 s
            fail shorts: 1 shorts: VDD to g_lane[3].u_lane._11553_
 
-The M6 width rule no longer fails: the clock rule's kit width removed it. V1.S.2 stands with one marker in the deck's
+   PASS  macros, power, parasitics, corners
+   OPEN  electrical   13 of 19 items passed, 2443 s
+           fail slew/func/SS: 19 pins over; worst g_lane[3].u_lane._27160_/B1 0.1841 ns (at most 0.15), place25301/A 0.183 ns
+           fail slew/func/TT: 2 pins over; worst clkbuf_1_0_0_fabric_clk_slew/A 0.175 ns, u_input_fifo.g_entry[3].u_gate.u_icg/CLK 0.1639 ns
+   OPEN  slack        35 of 42 items passed, 2449 s
+           fail setup/func/SS: -0.004033 ns, g_lane[1].u_lane.result_header[27] to ...above_sig[14]; 1 of 52569 endpoints miss
+           fail hold/func/FF: -0.058082 ns, u_input_fifo.g_entry[0].entry_word[14] to ...g_entry[3].entry_word[15]/SI; 851 of 52543 endpoints miss
+
+Electrical: 19 pins over 0.15 ns at SS against R23's 64, and 2 at TT and FF against 38; the leaf-cut copy and the
+row-gate nets of R23 are gone. What is left: signal pins in lane 3 up to 184 ps at SS, and the input of a cut copy
+on the fabric tree (``clkbuf_1_0_0_fabric_clk_slew``, 175 ps at TT): the cut adds a load to the parent net, whose
+slew the one-pass cut does not read again. The M6 width rule no longer fails: the clock rule's kit width removed it. V1.S.2 stands with one marker in the deck's
 sample, and LVS finds the one M3 short that the router left (R15: 1,147 shorts).
 
 Stage times

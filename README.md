@@ -56,8 +56,11 @@ against a power via stack; R15: 1,147). Hold got worse: the cut of slow clock ne
 because the resizer stopped on EST-0104 after it, sped half of each cut net's loads and left −34.0 ps (core, 739
 endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.1 ps on the extracted block; the ECO stage
 needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
-cells. R25's sign-off run was still running when this was written, so it has no verdict yet; the stages before it
-took 3 hours 15 minutes.
+cells. R25's sign-off run was still running when this was written, so it has no verdict yet; the lines it had printed
+pass 18 checks and leave DRC, LVS, electrical (19 pins over 0.15 ns of slew at SS against R23's 64) and slack open
+(setup −4.0 ps on one endpoint, hold at FF −58.1 ps on 851). The stages before it took 3 hours 15 minutes. Commit
+`67ffa3e` moves the cut ahead of the repairs, with a placement estimate first, which a probe found gets the resizer
+past EST-0104; it has not run through the chain.
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
