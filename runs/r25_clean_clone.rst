@@ -128,6 +128,13 @@ The sign-off run (``make signoff``) was still running when this record was writt
            fail setup/func/SS: -0.004033 ns, g_lane[1].u_lane.result_header[27] to ...above_sig[14]; 1 of 52569 endpoints miss
            fail hold/func/FF: -0.058082 ns, u_input_fifo.g_entry[0].entry_word[14] to ...g_entry[3].entry_word[15]/SI; 851 of 52543 endpoints miss
 
+   PASS  ir, exceptions, constrained, sdc
+   OPEN  clocks       15 of 16 items passed, 3623 s
+           fail port_skew/func/SS/core_clk: 0.060375 ns (at most 0.05555), u_ingest.g_entry[60].valid_bit$_DFF_P_/CLK at 0.4103, mean 0.4707; 3 of 30 port registers over
+
+Clocks: the clock-pin slew limit (60 ps at TT) passes, which R15 failed with 20 pins; the port registers of the core
+clock spread 60.4 ps from their mean against 55.6 ps.
+
 Electrical: 19 pins over 0.15 ns at SS against R23's 64, and 2 at TT and FF against 38; the leaf-cut copy and the
 row-gate nets of R23 are gone. What is left: signal pins in lane 3 up to 184 ps at SS, and the input of a cut copy
 on the fabric tree (``clkbuf_1_0_0_fabric_clk_slew``, 175 ps at TT): the cut adds a load to the parent net, whose

@@ -57,8 +57,9 @@ because the resizer stopped on EST-0104 after it, sped half of each cut net's lo
 endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.1 ps on the extracted block; the ECO stage
 needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
 cells. R25's sign-off run was still running when this was written, so it has no verdict yet; the lines it had printed
-pass 17 checks and leave DRC, LVS, electrical (19 pins over 0.15 ns of slew at SS against R23's 64) and slack open
-(setup −4.0 ps on one endpoint, hold at FF −58.1 ps on 851). The stages before it took 3 hours 15 minutes. Commit
+pass 21 checks (the clock-pin slew of `clocks` among its items, which R15 failed) and leave DRC, LVS, electrical
+(19 pins over 0.15 ns of slew at SS against R23's 64), slack (setup −4.0 ps on one endpoint, hold at FF −58.1 ps on
+851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages before it took 3 hours 15 minutes. Commit
 `67ffa3e` moves the cut ahead of the repairs, with a placement estimate first, which a probe found gets the resizer
 past EST-0104; it has not run through the chain.
 
