@@ -193,8 +193,9 @@ README.
        detailed-routing schedule whose passes after the first rip up only the violations' nets.
      - Stage times and peak memory in the records of runs R19, R20, R21 and R23 (about 5.1 hours to the verdict
        summed by stage). Run R25, a clean clone at twelve threads in three steps at three commits with one build
-       folder, reached its sign-off run in 3 hours 15 minutes of stage time; its sign-off run had not ended at the
-       end of the session, so a clean ``make signoff`` within 6 hours in one run is not yet shown.
+       folder, reached its verdict in about 4 hours 33 minutes of stage time (3 hours 15 minutes to the sign-off run,
+       78 minutes of sign-off); a clean ``make signoff`` within 6 hours in one invocation at one commit is not yet
+       shown.
    * - C4
      - The die range of 52,000 to 56,000 um² did not give the stated 50% to 54%.
      - low

@@ -21,8 +21,8 @@ R21's build folder from global routing with the scripts of ``2b99e9e`` (its reco
 the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's stitched database; it has a record but
 no row. R24 was an ECO on R23's routed database with the scripts of ``a9d2ffb``, stopped by the router; it has a record
 but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, ``98a530f``; its record says how),
-its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run was still
-running when its record was written. R15 took R14's global-routing database on
+its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run ended
+``SIGNOFF OPEN`` and wrote ``signoff.csv``. R15 took R14's global-routing database on
 through detailed routing, the views and the whole sign-off run in the same clone (at ``cc4d472``, ``81fbbfe`` and
 ``ca3c651``), and its figures are those of the flow's final report on extracted parasitics, hold at SS. R16 is a clean
 clone of ``81fbbfe`` with the chain order, leaf cuts and port buffers of ``f0f2052``. R17 was a pair of global-routing

@@ -110,7 +110,7 @@ extracted block setup misses by 4.0 ps on one endpoint (R23: −46.2 ps on four)
 far worse than R23's (−15.1 ps on 47) for the reason above, and the ECO stage, needing 1,717 cells, kept the routed
 block as its guard says.
 
-The sign-off run (``make signoff``) was still running when this record was written. The lines it had printed:
+The sign-off run (``make signoff``) ended ``SIGNOFF OPEN rizhao_htx (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical`` after 78 minutes (4,650 s to its last check, at twelve cores). Its lines:
 
 .. code-block:: text
 
@@ -145,5 +145,6 @@ Stage times
 -----------
 
 Synthesis to stitching 62.3 minutes, clock trees 13.4, global routing 37.3, detailed routing 62.9, ECO 4.8, fill 2.7,
-final 3.4, views about 8; the sign-off run to its last line is not yet known. Without the sign-off run this is
-3 hours 15 minutes.
+final 3.4, views about 8, sign-off 78 (4,650 s to its last check). That is 3 hours 15 minutes to the sign-off run and about
+4 hours 33 minutes to the verdict, summed over the stages of the three steps (the own checks after the verdict not
+counted).

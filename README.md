@@ -16,10 +16,11 @@ eight passes left.
 ## Status
 
 The block is not signed off, and release 1.0 is not cut. The RTL is frozen at commit `2c9a6fa` (specification,
-section RTL freeze). The last complete `make signoff` is run R15 (the routed stages at `cc4d472` and `81fbbfe`, the
-sign-off step at `ca3c651`), in the old outline, which ended `SIGNOFF OPEN`: 22 checks pass, and DRC, LVS, routing,
-slack, electrical and clocks fail and stand on the pending list. Its figures are in `runs/signoff.csv`. No sign-off
-has yet run on the 52% outline.
+section RTL freeze). The last complete `make signoff` is run R25 (runs/r25_clean_clone.rst; a clean clone, its
+routed stages at `98a530f`, the same scripts as `67ffa3e` except the global-routing stage), in the 52% outline, which
+ended `SIGNOFF OPEN`: 22 checks pass (the locked die-area goal among them), and routing, DRC, LVS, slack, clocks and
+electrical are open and stand on the pending list. Its recorded figures are in `runs/signoff.csv` (written by
+`signoff run --record`). The run before it that finished, R15, was in the old outline.
 
 The newest routed block is run R23 (runs/r23_hold_before_routing.rst): R21's clean build of `fef7762` through the
 clock trees, then global routing, detailed routing and the ECO stage with the scripts of `2b99e9e`, at twelve
@@ -56,10 +57,9 @@ against a power via stack; R15: 1,147). Hold got worse: the cut of slow clock ne
 because the resizer stopped on EST-0104 after it, sped half of each cut net's loads and left −34.0 ps (core, 739
 endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.1 ps on the extracted block; the ECO stage
 needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
-cells. R25's sign-off run was still running when this was written, so it has no verdict yet; the lines it had printed
-pass 21 checks (the clock-pin slew of `clocks` among its items, which R15 failed) and leave DRC, LVS, electrical
+cells. R25's sign-off run ended `SIGNOFF OPEN` after 78 minutes: it passes 22 checks (the clock-pin slew of `clocks` among its items, which R15 failed) and leave DRC, LVS, electrical
 (19 pins over 0.15 ns of slew at SS against R23's 64), slack (setup −4.0 ps on one endpoint, hold at FF −58.1 ps on
-851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages before it took 3 hours 15 minutes. Commit
+851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages to the verdict took about 4 hours 33 minutes summed, in three steps at three commits. Commit
 `67ffa3e` moves the cut ahead of the repairs, with a placement estimate first, which a probe found gets the resizer
 past EST-0104; it has not run through the chain.
 
