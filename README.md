@@ -92,14 +92,14 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R23): core setup −46.2 ps on 4 endpoints, fabric +267.7 ps, hold at FF core −15.1 ps on 47 endpoints, fabric +0.4 ps; the ECO stage needs 294 more delay cells and stops (no reroute of the changed nets alone works yet); R21 without the hold cells before routing: setup +10.9 ps, hold −51.1 ps on 1,557 | ECO stage report, runs R23, R21 | open |
+| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R25): core setup −4.0 ps on 1 endpoint (R23: −46.2 ps on 4), fabric +193.6 ps; hold at FF −58.1 ps on 851 endpoints, because the cut of slow clock nets ran after the delay cells (moved ahead in `67ffa3e`, not yet run); the ECO stage needed 1,717 cells, above its limit of 400, and kept the routed block (R23: −15.1 ps on 47) | sign-off and ECO stage report, runs R25, R23 | open |
 | Utilization | 52% (the own check allows ± 2 points) | 53.4% on R23's final database (outline 1.245 to 1, 163,651 placed cells against the specification's corrected routed size of about 160,000), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; the check passes on it since `a9d2ffb` (it had failed on the plan's 50,000 cells); 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R15 | met on R23, not yet signed off |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R23's routed and extracted block, with the constraints' derates: core 550.5 ps and 196.0 ps at SS, 404.2 ps and 171.3 ps at FF; fabric 363.6 ps and 165.9 ps at SS, 266.1 ps and 144.5 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R23), `make clock-probe` (R22) | open after three attempts |
 | Global routing | no overflow | no overflow in the 52% outline, 30.59% of the M2 to M7 resources with the hold cells (R23); 27% to 36% in the old outline (R14 to R18) | runs R23, R14 to R18 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 10 router violations after eight passes in 79 minutes in the 52% outline (R23; R21: 16), all M3 wires against the rails; no GDS or sign-off of the 52% outline yet; in R15 two passes left 18,929, and DRC and LVS failed on its GDS, IR drop 1.1% on VDD | runs R23, R21, R15 | open |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` in the old outline: 22 checks pass, 6 open, each on the pending list; no sign-off of the 52% outline yet | `make signoff`, run R15 | open |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 14 router violations after eight passes in 63 minutes (R25; R23: 10); DRC one V1.S.2 marker in the deck's sample (R15: 11 of 14 rule groups); LVS one short (R15: 1,147); IR drop passes | runs R25, R23, R15 | open |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` in the 52% outline: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical open, each on the pending list (R15 in the old outline: 22 pass, 6 open) | `make signoff`, run R25 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `make signoff`, run R15 | met |
 | SLVT cells | none | none in R23's final database (RVT 13,860.5 um², LVT 32,009.6 um², fillers included) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R23 | met |
