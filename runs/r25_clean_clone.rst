@@ -148,3 +148,22 @@ Synthesis to stitching 62.3 minutes, clock trees 13.4, global routing 37.3, deta
 final 3.4, views about 8, sign-off 78 (4,650 s to its last check). That is 3 hours 15 minutes to the sign-off run and about
 4 hours 33 minutes to the verdict, summed over the stages of the three steps (the own checks after the verdict not
 counted).
+
+Own checks
+==========
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 16 chains, 25820 of 25820 scan flops, lengths 821 to 1667, 24 flops without scan, 1731 shift cycles, 0 chains wrong
+   CHECK four_state PASS 0 of 3212 sampled edges with an unknown control output, 4 of 4 packet beats accepted, 0 records out
+   CHECK vt_mix PASS 0 SLVT, 0 other flavour, RVT 417486 (14002.3 um2), LVT 591350 (31867.8 um2), 9 macros apart
+   CHECK slvt_gds PASS 0 SLVT or SRAM-flavour placements, 0 shapes on 97/0, 2951231 placements in rizhao_htx
+   CHECK clock_tree_SS FAIL core_clk 25019 sinks insertion 587.6 ps skew 211.3 ps, fabric_clk 834 sinks insertion 305.7 ps skew 144.2 ps
+   CHECK clock_tree_TT FAIL core_clk 25019 sinks insertion 446.0 ps skew 156.2 ps, fabric_clk 834 sinks insertion 254.9 ps skew 128.0 ps
+   CHECK clock_tree_FF FAIL core_clk 25019 sinks insertion 372.2 ps skew 132.5 ps, fabric_clk 834 sinks insertion 227.9 ps skew 120.4 ps
+   CHECK utilization PASS utilization 53.2%, outline 1.245 to 1, 161698 placed cells, 9 macros
+
+The core clock's insertion at SS rose from R23's 550.5 ps to 587.6 ps, in line with the kit-width trunk wires (the
+budget rose by 18.6 ps for the same reason); the fabric clock fell from 363.6 ps to 305.7 ps with the cut of its slow
+nets. Both caps stay missed after the three attempts. Make's exit status is 2, since the sign-off and the clock-tree
+checks did not pass.

@@ -59,7 +59,7 @@ endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.
 needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
 cells. R25's sign-off run ended `SIGNOFF OPEN` after 78 minutes: it passes 22 checks (the clock-pin slew of `clocks` among its items, which R15 failed) and leave DRC, LVS, electrical
 (19 pins over 0.15 ns of slew at SS against R23's 64), slack (setup −4.0 ps on one endpoint, hold at FF −58.1 ps on
-851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages to the verdict took about 4 hours 33 minutes summed, in three steps at three commits. Commit
+851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages to the verdict took about 4 hours 33 minutes summed, in three steps at three commits. On its final database the own checks pass for scan shift, four-state reset, Vt mix, SLVT and utilization (53.2%), and fail for the clock trees (core 587.6 ps and 211.3 ps at SS, fabric 305.7 ps and 144.2 ps). Commit
 `67ffa3e` moves the cut ahead of the repairs, with a placement estimate first, which a probe found gets the resizer
 past EST-0104; it has not run through the chain.
 
