@@ -359,8 +359,14 @@ proc split_slow_clock_nets {limit} {
         set sorted [lsort -command [list compare_location $axis] $loads]
         set half [expr {[llength $sorted] / 2}]
         set buffer [$driver getInst]
-        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_slew]
-        set part_net [odb::dbNet_create $block [$net getName]_slew]
+        # A net cut in an earlier round can be cut again: the names then get a round number.
+        set suffix _slew
+        for {set round 2} {[$block findInst [$buffer getName]$suffix] ne "NULL" ||
+                           [$block findNet [$net getName]$suffix] ne "NULL"} {incr round} {
+            set suffix _slew$round
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]$suffix]
+        set part_net [odb::dbNet_create $block [$net getName]$suffix]
         $part_net setSigType CLOCK
         [$copy findITerm A] connect [[$buffer findITerm A] getNet]
         [$copy findITerm Y] connect $part_net

@@ -44,13 +44,20 @@ estimate_parasitics -global_routing
 # delay cells it undid the hold repair (run R25: -34.0 ps on 739 core endpoints). Parasitics are
 # estimated from placement once before the global-routing ones, or the resizer stops on EST-0104
 # (inconsistent parasitics state), as it did with the global-routing estimate alone.
-if {[split_slow_clock_nets 120] > 0} {
+# A copy of the driving buffer hangs on the driver's input net at the centre of its own loads, so
+# that net grows: in run R25 (one round) the input of clkbuf_1_0_0_fabric_clk_slew saw 175 ps at
+# TT. The nets are therefore read again after each route, for up to three rounds; the stage's
+# clock report lists what is left.
+set slew_rounds 0
+while {$slew_rounds < 3 && [split_slow_clock_nets 120] > 0} {
+    incr slew_rounds
     detailed_placement
     global_route -congestion_iterations 100 -verbose \
         -congestion_report_file $build_dir/reports/global_route.congestion.rpt
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
+puts "clock: slow clock nets cut in $slew_rounds rounds"
 
 # ============================================================================
 # Repair on routed parasitics
