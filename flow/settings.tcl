@@ -164,10 +164,17 @@ set hold_buffer_percent  20
 # Routing
 # ============================================================================
 
-# Signals and clocks use M2 to M7 and reach M1 pins by vias. Clock nets held to M4 and above,
-# with the double rule on every layer, made the detailed router almost twice as slow on the stub.
+# Signals use M2 to M7 and reach M1 pins by vias. The clock range applies, in the global router,
+# only to clock nets that drive no register clock pin (the trunks and the nets between tree
+# buffers); leaf nets take the signal range. With M2 to M7 for both, run R25's global routes put
+# the trunks mostly on M2 and M3 (46 and 36 ohm/um against 12 to 20 on M4 to M7):
+# clknet_0_fabric_clk 61 um on M2 and 41 on M3, clknet_2_2_0_core_clk_regs 65 and 84 um, core_clk
+# 76 um on M3, and those nets reached 120 to 226 ps of slew where the tree was built for M5 wires.
+# The trunks are therefore held to M4 to M7. (Clock nets held to M4 and above with the double rule
+# on every layer had made the detailed router almost twice as slow on the stub; the rule now
+# doubles only the spacing on M6 and M7, and leaf nets are not held.)
 set signal_route_layers M2-M7
-set clock_route_layers  M2-M7
+set clock_route_layers  M4-M7
 # M2 keeps 60% of its capacity from global routing and M3 45%, since 61% of the detailed router's
 # violations were on M2 with 25% everywhere (run R15). On R16's trees this took 41% of the global
 # demand off M2 for 1.9% more wire, without overflow (run R17).
