@@ -203,8 +203,8 @@ README.
      - Die of 54,647 um² in the floorplan of runs R19 and R20 and the early sign-off run's lock check; the
        utilization check reads 54.3% on run R20's routed block and 53.4% on run R23's (outline 1.245 to 1), and
        passes on R23's final database (52% ± 2, 163,651 placed cells against the specification's corrected routed
-       size of about 160,000). The goal itself is judged by the full sign-off run, not yet recorded on the new
-       outline.
+       size of about 160,000). The goal itself passes in the full sign-off run of run R25 (``goals``, die
+       54,647 um²).
    * - L1
      - The block stood at 63% utilization against 52%, with the core sized from the first synthesis, and the lane
        regions sized from the pre-tree area, so that the trees and hold buffers crowded the lane quadrants.
