@@ -1,0 +1,91 @@
+==============================================
+R26: one make signoff on a clean clone
+==============================================
+
+Run R26 is one invocation of ``make signoff FLOW_THREADS=12 FLOW_ROUTE_THREADS=12 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``93360c1`` with an empty build folder. It is the first run in
+which every stage, the views, the sign-off run and the own checks come from one commit in one invocation. A first
+start at ``d06965a`` was stopped after four minutes of placement, when a routing test showed the trunks on M2 and M3
+(below); nothing of it was kept.
+
+Changes since run R25
+=====================
+
+- ``67ffa3e``: the cut of slow clock nets comes before any repair of the global-routing stage, with an estimate
+  from placement ahead of the global-routing estimate (R25 cut them after the delay cells and lost the hold repair).
+- ``d06965a``: the nets are read again after each route, for up to three rounds, since each cut hangs a copy of the
+  driving buffer on the driver's input net (R25: 175 ps at the input of ``clkbuf_1_0_0_fabric_clk_slew``).
+- ``93360c1``: clock nets that drive no register clock pin are routed on M4 to M7; leaf nets keep M2 to M7. On R25's
+  global routes the trunks ran mostly on M2 and M3 (``clknet_0_fabric_clk`` 61 um on M2 and 41 um on M3,
+  ``clknet_2_2_0_core_clk_regs`` 65 um and 84 um, ``core_clk`` 76 um on M3), at 46 and 36 ohm/um against 12 to 20
+  on M4 to M7.
+
+A routing test of ``93360c1``'s global-routing stage on R25's clock-tree database, at three threads beside the run,
+cut five, three and one net in its three rounds (R25's one round: ten), and its ``repair_design`` passed the point
+where R25's resizer stopped on EST-0104. It was stopped once the run reached the same stage.
+
+Placement and clock trees
+=========================
+
+.. code-block:: text
+
+   synth run time 217.54 s and peak memory 784892 kB
+   floorplan run time 214.83 s and peak memory 2684244 kB
+   place run time 3583.94 s and peak memory 3585356 kB       utilization 48.13%, 145,168 cells, core +51.7 ps
+   stitch run time 64.48 s and peak memory 1522268 kB        core +47.9 ps
+   cts run time 963.54 s and peak memory 3928752 kB          core +2.7 ps, hold core +3.8 ps, fabric +7.7 ps
+
+Synthesis to the clock trees took 84 minutes (R25: 76, with other runs on the machine). Placement meets the core
+clock by 51.7 ps (R25, at ``6d1f8e4``: 64.6 ps; the settings file differs between the two commits).
+
+Global routing
+==============
+
+.. code-block:: text
+
+   clock: clknet_1_1_0_fabric_clk_regs at 194.0 ps of slew cut in two (10 loads)
+   clock: clknet_1_1_0_fabric_clk at 140.5 ps of slew cut in two (5 loads)
+   clock: delaynet_59_core_clk at 147.0 ps of slew cut in two (5 loads)
+   clock: delaynet_60_core_clk at 126.8 ps of slew cut in two (3 loads)
+   clock: clknet_3_7_0_core_clk_regs at 172.9 ps of slew cut in two (11 loads)
+   clock: clknet_0_fabric_clk at 156.6 ps of slew cut in two (3 loads)
+   clock: clknet_1_1_0_core_clk at 121.7 ps of slew cut in two (5 loads)
+   clock: clknet_1_1_0_fabric_clk_slew at 146.2 ps of slew cut in two (3 loads)
+   clock: fabric_clk at 143.5 ps of slew, not cut (driven by a port or a gate, or one load)
+   clock: clknet_0_core_clk at 262.4 ps of slew cut in two (3 loads)
+   clock: slow clock nets cut in 3 rounds
+   [INFO RSZ-0034] Found 167 slew violations.
+   [INFO RSZ-0038] Inserted 187 buffers in 104 nets.
+   [INFO RSZ-0094] Found 570 endpoints with setup violations.
+   hold: 1786 delay cells added; 1 endpoints still under 10 ps, 1 of them left for lack of setup slack
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+   stage            global_route
+   utilization_pct  53.12
+   cells            161598
+   setup core_clk                 wns      30.3 ps  tns         0.0 ps  failing 0
+   setup fabric_clk               wns     228.4 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns       2.8 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns      10.1 ps  tns         0.0 ps  failing 0
+   run time 6423.74 s and peak memory 5830420 kB
+
+No overflow in any of the four routes (29.76% of the M2 to M7 resources at the first, 30.33% at the last). With the
+cut ahead of the repairs, the stage ends with setup and hold met on its own parasitics (R25: setup −21.1 ps, hold
+−34.0 ps on 739 core endpoints and −66.4 ps on 114 fabric endpoints), and the one endpoint under the 10 ps margin
+has 9.4 ps.
+
+Two weaknesses show here:
+
+- The rounds move the slow net up the tree. Each cut hangs the copy on the driver's input net, so the parent
+  becomes the slow net of the next round, and the third round ends at the root: ``clknet_0_core_clk`` at 262.4 ps
+  (three loads), whose cut hangs a copy of the root buffer on the ``core_clk`` port net, which is not read again,
+  and ``fabric_clk`` itself at 143.5 ps, which the cut leaves since a port drives it. A copy of a driver serves a
+  leaf net with many loads; a trunk net with two to five loads is slow because of its wire, and needs a repeater
+  or a planned trunk instead. That is for the clock-tree stage.
+- The stage took 107 minutes against R25's 37. Stack samples of the running process showed the time in
+  ``repair_design``, single-threaded, inside the global router's incremental update
+  (``updateDirtyRoutes``, its maze route and ``getCongestionNets``) for each repaired net; ``repair_design`` alone
+  took about 80 minutes. R25's stage ran ``repair_design`` right after the first route and was fast; here it runs
+  after three rounds of cut, detailed placement and full routes. Four probes at three threads on R25's tree
+  database (the R25 order and layers, the R25 order with M4 to M7 for the trunks, and the new order with and
+  without the placement estimate) were stopped after 20 minutes, before ``repair_design`` ended in any of them,
+  when detailed routing needed the cores, so the cause is not isolated.
