@@ -15,53 +15,24 @@ eight passes left.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not cut. The RTL is frozen at commit `2c9a6fa` (specification,
-section RTL freeze). The last complete `make signoff` is run R25 (runs/r25_clean_clone.rst; a clean clone, its
-routed stages at `98a530f`, the same scripts as `67ffa3e` except the global-routing stage), in the 52% outline, which
-ended `SIGNOFF OPEN`: 22 checks pass (the locked die-area goal among them), and routing, DRC, LVS, slack, clocks and
-electrical are open and stand on the pending list. Its recorded figures are in `runs/signoff.csv` (written by
-`signoff run --record`). The run before it that finished, R15, was in the old outline.
+The block is not signed off, and release 1.0 is not cut (no `signoff run --release` has been run). The RTL is
+frozen at commit `2c9a6fa` (specification, section RTL freeze).
 
-The newest routed block is run R23 (runs/r23_hold_before_routing.rst): R21's clean build of `fef7762` through the
-clock trees, then global routing, detailed routing and the ECO stage with the scripts of `2b99e9e`, at twelve
-threads. In the 52% outline (core 256.5 by 205.2 um, die 54,647 um², inside the locked outline goal) placement meets
-the core clock (+76.0 ps, R21), global routing has no overflow, and hold cells before detailed routing (3,981) took
-hold at FF on the extracted block from −51.1 ps on 1,557 core endpoints (R21) to −15.1 ps on 47. Eight passes of the
-stepped routing schedule took 65,449 violations to 10 in 79 minutes, each an M3 wire against a power via stack
-under an M5 strap. On the extracted block setup misses the core clock by 46.2 ps on four endpoints (input FIFO read
-data into the ingest, after the delay cells went in: the stage's setup repair had ended at +1.2 ps, the stage at
-−74.5 ps), and utilization is 53.4%, which the own check passes (52% ± 2). R23's sign-off run did not finish; the
-lines it printed pass 17 checks and leave DRC (M6 width an even multiple of the minimum from the clock rule's doubled
-width; V1 corner spacing), slack and electrical open (64 pins over 0.15 ns of slew at SS: a leaf-cut copy of an
-upper fabric tree buffer, BUFx24 buffers under three lane 0 row gates driving 16 buffers each, delay buffers driving
-far leaves, delay cells placed at the centre of the SRAMs they feed, and signal pins after a repair without margins).
+The newest run is R26 (runs/r26_one_invocation.rst): one invocation of `make signoff` at twelve threads on a clean
+clone of `93360c1` with an empty build folder, the first run whose stages, views, sign-off and own checks all come
+from one commit. On the extracted routed block, before its ECO, setup meets the core clock by 44.9 ps and hold misses
+by 0.8 ps on one core endpoint (R25: setup −4.0 ps, hold −58.1 ps at FF on 851 endpoints), because the cut of slow
+clock nets now comes ahead of the repairs and the clock trunks are routed on M4 to M7. Global routing has no
+overflow and ends with setup and hold met on its own parasitics; detailed routing leaves 13 violations after eight
+passes. Global routing took 107 minutes against R25's 37 (the resizer's slew repair inside the global router's
+incremental update, cause not isolated), so the run does not reach its verdict within 6 hours. The record and this
+status give R26's figures as far as the run had reached when they were written; its sign-off verdict follows in the
+record.
 
-Commits `a9d2ffb` to `98a530f` fix those causes in the flow: the clock rule keeps the kit's width and doubles only
-the spacing on M6 and M7; the leaf cut takes only nets whose loads are register clock pins and the tree builder's
-dummy loads; each SRAM clock pin gets its own copy of the nearest leaf buffer; clock nets over 120 ps of slew on the
-global routes are cut in two; the global-routing repair keeps the slew and capacitance margins and a 30 ps setup
-margin, and repairs setup once more after the delay cells, without removing buffers; delay cells go in at their pin
-and to a 10 ps hold margin; and the ECO stage inserts delay cells on the extracted block and routes only the changed
-nets (run R24, runs/r24_eco_reroute.rst: incremental global routing keeps every unchanged net's guides, 280 cells
-routed in one first pass with 624 violations, 774 collapsed, so above 400 cells, or where the router stops or leaves
-more than 50 violations, the stage keeps the routed block and says why in its report). The own utilization check now
-judges the placed count against the specification's corrected routed size (about 160,000 cells), not the plan's
-50,000.
-
-Run R25 (runs/r25_clean_clone.rst) is a clean clone with an empty build folder, at twelve threads: synthesis to
-scan stitching at `6d1f8e4` (every input of those stages is the same at the later commits, so make kept them), the
-clock trees at `019d171`, and from global routing on at `98a530f`. It shows what the fixes did on a routed block:
-setup on the extracted block −4.0 ps on one endpoint (R23: −46.2 ps on four); detailed routing 14 violations in 63
-minutes; DRC with one rule failing (V1.S.2, one marker; the M6 width markers are gone); LVS with one short (an M3 wire
-against a power via stack; R15: 1,147). Hold got worse: the cut of slow clock nets, placed after the delay cells
-because the resizer stopped on EST-0104 after it, sped half of each cut net's loads and left −34.0 ps (core, 739
-endpoints) and −66.4 ps (fabric, 114) at global routing, −48.6 ps and −58.1 ps on the extracted block; the ECO stage
-needed 1,717 cells, more than its guard of 400, and kept the routed block. The cut has to move ahead of the delay
-cells. R25's sign-off run ended `SIGNOFF OPEN` after 78 minutes: it passes 22 checks (the clock-pin slew of `clocks` among its items, which R15 failed) and leave DRC, LVS, electrical
-(19 pins over 0.15 ns of slew at SS against R23's 64), slack (setup −4.0 ps on one endpoint, hold at FF −58.1 ps on
-851) and clocks (port skew on the core clock 60.4 ps against 55.6 ps, 3 of 30 port registers) open. The stages to the verdict took about 4 hours 33 minutes summed, in three steps at three commits. On its final database the own checks pass for scan shift, four-state reset, Vt mix, SLVT and utilization (53.2%), and fail for the clock trees (core 587.6 ps and 211.3 ps at SS, fabric 305.7 ps and 144.2 ps). Commit
-`67ffa3e` moves the cut ahead of the repairs, with a placement estimate first, which a probe found gets the resizer
-past EST-0104; it has not run through the chain.
+The last complete sign-off run is R25's (runs/r25_clean_clone.rst; a clean clone in three steps at three commits),
+in the 52% outline, which ended `SIGNOFF OPEN`: 22 checks pass (the locked die-area goal among them), and routing,
+DRC, LVS, slack, clocks and electrical are open and stand on the pending list with its figures. Its recorded figures
+are in `runs/signoff.csv` (written by `signoff run --record`).
 
 The clock trees miss both caps after three attempts. Attempt 1 (LVT gates sized for their load at their sinks'
 centroid, `BUFx24` roots at the pins, larger stage buffers; `c6b69a6`) reads 550.5 ps of insertion and 196.0 ps of
@@ -92,38 +63,43 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted (R25): core setup −4.0 ps on 1 endpoint (R23: −46.2 ps on 4), fabric +193.6 ps; hold at FF −58.1 ps on 851 endpoints, because the cut of slow clock nets ran after the delay cells (moved ahead in `67ffa3e`, not yet run); the ECO stage needed 1,717 cells, above its limit of 400, and kept the routed block (R23: −15.1 ps on 47) | sign-off and ECO stage report, runs R25, R23 | open |
+| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted, before the ECO (R26): core setup +44.9 ps, fabric +223.7 ps; hold core −0.8 ps on 1 endpoint, fabric +8.8 ps (R25: setup −4.0 ps on 1, hold at FF −58.1 ps on 851); the ECO stage put 108 delay cells in front of the endpoints under 8 ps | ECO stage report, run R26; sign-off run R25 | open until signed off |
 | Utilization | 52% (the own check allows ± 2 points) | 53.4% on R23's final database (outline 1.245 to 1, 163,651 placed cells against the specification's corrected routed size of about 160,000), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; the check passes on it since `a9d2ffb` (it had failed on the plan's 50,000 cells); 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R15 | met on R23, not yet signed off |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R23's routed and extracted block, with the constraints' derates: core 550.5 ps and 196.0 ps at SS, 404.2 ps and 171.3 ps at FF; fabric 363.6 ps and 165.9 ps at SS, 266.1 ps and 144.5 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R23), `make clock-probe` (R22) | open after three attempts |
 | Global routing | no overflow | no overflow in the 52% outline, 30.59% of the M2 to M7 resources with the hold cells (R23); 27% to 36% in the old outline (R14 to R18) | runs R23, R14 to R18 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 14 router violations after eight passes in 63 minutes (R25; R23: 10); DRC one V1.S.2 marker in the deck's sample (R15: 11 of 14 rule groups); LVS one short (R15: 1,147); IR drop passes | runs R25, R23, R15 | open |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 13 router violations after eight passes in 75 minutes (R26; R25: 14 in 63); DRC one V1.S.2 marker in the deck's sample (R25); LVS one short (R25; R15: 1,147); IR drop passes (R25) | runs R26, R25, R15 | open |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` in the 52% outline: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical open, each on the pending list (R15 in the old outline: 22 pass, 6 open) | `make signoff`, run R25 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `make signoff`, run R15 | met |
 | SLVT cells | none | none in R23's final database (RVT 13,860.5 um², LVT 32,009.6 um², fillers included) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R23 | met |
 | Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, runs R23, R15 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 25.5 minutes, from a clean clone of `868449a` with an empty `HOME`; 9 of 9 again on a clean clone of `bfbe07c` (`make test`, three sign-off cores beside other runs, so not timed) | `.ci/run` | met, time open |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 886 s from a clean clone of `2359875` with an empty `HOME`, beside run R26's global-routing stage (one thread busy) | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
 
 ### Known weaknesses
 
-- Detailed routing leaves 10 violations after its eight passes (run R23), each an M3 signal wire within 15 nm of, or
-  3 nm into, the M3 landing of a power via stack (M2 rail to M5 strap) beside a cell pin; the last passes do not change
-  them, and no fix has been tried. Two are shorts, which LVS would count.
+- Detailed routing leaves 13 violations after its eight passes (run R26; R25: 14, R23: 10): four M3 spacings and
+  two M3 shorts of signal wires against the M3 landings of power via stacks (M2 rail to M5 strap), and M2
+  end-of-line spacing and keep-outs at two places; the last passes do not change them, and no fix has been tried.
+  The shorts are what LVS counts.
 - DRC's V1 corner-to-corner rule (V1.S.2, two markers in R23's sample of 114 windows) is not in the technology LEF,
   so the router cannot avoid it; the deck samples windows, so other draws may find more or none.
 - The ECO stage routes only up to 400 delay cells: 774 cells on R23's routed block collapsed in the router's first
   pass (run R24; 3,507 in R21 likewise), and the cause is not found. Above that, or where the router fails, the stage
   keeps the routed block, and hold after routing is then what the global-routing stage left. The 400 is a guard read
   from two runs.
-- The hold cells before routing cost setup in R23 (−46.2 ps on four input FIFO to ingest paths, launched through
-  four of the tree builder's delay buffers and fanned out through a chain of four BUFx5 buffers to 119 loads); the
-  setup margin and the repair after the delay cells of `a9d2ffb` are not yet shown on an extracted block.
+- The cut of slow clock nets moves the slow net up the tree: each copy hangs on the driver's input net, so in run R26
+  the third round ended at the root (`clknet_0_core_clk` at 262.4 ps, three loads), whose copy then hangs on the
+  `core_clk` port net, which is not read again, and `fabric_clk`'s port net stood at 143.5 ps. A trunk net with two
+  to five loads is slow because of its wire and needs a repeater or a planned trunk in the clock-tree stage.
+- The global-routing stage took 107 minutes in run R26 against 37 in R25; about 80 of them were `repair_design`,
+  single-threaded inside the global router's incremental update. The cause of the difference is not isolated (the
+  probes were stopped before they ended).
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
 - The integration notes' release figures are not yet measured, and no hand-off view of the 52% outline is recorded.
