@@ -89,3 +89,47 @@ Two weaknesses show here:
   database (the R25 order and layers, the R25 order with M4 to M7 for the trunks, and the new order with and
   without the placement estimate) were stopped after 20 minutes, before ``repair_design`` ended in any of them,
   when detailed routing needed the cores, so the cause is not isolated.
+
+Detailed routing
+================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 62515.     first pass
+   [INFO DRT-0199]   Number of violations = 6429.
+   [INFO DRT-0199]   Number of violations = 1521.
+   [INFO DRT-0199]   Number of violations = 561.
+   [INFO DRT-0199]   Number of violations = 96.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 13.
+   stage            detail_route
+   setup core_clk                 wns      61.4 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns      14.4 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns      34.4 ps  tns         0.0 ps  failing 0
+   drc_violations   13
+   run time 4503.52 s and peak memory 25327312 kB
+
+The schedule converged as in R25 (63,872 to 14 there), in 75 minutes against 63 (the second pass took 24.9 minutes
+against 21.3). The 13 left: four M3 spacings and two M3 shorts of signal wires against power via stacks, as in every
+run since R21, one M2 end-of-line spacing with three keep-outs between two lane 1 nets, and three M2 keep-outs at a
+lane 3 flop's pin.
+
+Extracted routed block
+======================
+
+The ECO stage's read of the routed block with extracted parasitics, SS and FF:
+
+.. code-block:: text
+
+   stage            eco_routed
+   setup core_clk                 wns      44.9 ps  tns         0.0 ps  failing 0
+   setup fabric_clk               wns     223.7 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns      -0.8 ps  tns        -0.8 ps  failing 1
+   hold  fabric_clk               wns       8.8 ps  tns         0.0 ps  failing 0
+   hold: 108 delay cells added; 30 endpoints still under 8 ps, 0 of them left for lack of setup slack
+   eco: 108 delay cells, 0 cells that were there before changed, 178 nets routed again
+
+Against R25 (setup −4.0 ps on one endpoint, hold −48.6 ps on 736 core and −58.1 ps on 114 fabric endpoints) both
+setup and hold now stand within a picosecond of met on the flow's extraction. The ECO stage puts 108 delay cells in
+front of the endpoints under its 8 ps margin, within its guard of 400, and routes only the 178 changed nets.
