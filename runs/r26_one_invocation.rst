@@ -133,3 +133,21 @@ The ECO stage's read of the routed block with extracted parasitics, SS and FF:
 Against R25 (setup −4.0 ps on one endpoint, hold −48.6 ps on 736 core and −58.1 ps on 114 fabric endpoints) both
 setup and hold now stand within a picosecond of met on the flow's extraction. The ECO stage puts 108 delay cells in
 front of the endpoints under its 8 ps margin, within its guard of 400, and routes only the 178 changed nets.
+
+The ECO's detailed routing collapsed as R24's had with 774 cells:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       Completing 30% with 919752 violations.
+       Completing 40% with 919752 violations.
+
+R24 took 90 minutes for that first pass and then stopped on DRT-0255, after which the stage would keep the routed
+block anyway. So the collapse does not follow the number of cells (108 here, 774 in R24, while 280 in R24 routed
+with 624 violations), and its cause is still not found. To reach the verdict in the session, the run was stopped
+by hand 31 minutes into the ECO stage (about 6 h 5 min after its start), and ``make signoff`` was started again in
+the same clone and build folder, at the same commit, with ``FLOW_FILL_SOURCE=detail_route``, so that fill takes the
+routed block without the ECO. Make kept every earlier stage (their inputs unchanged). R26 is therefore two
+invocations at one commit, and the sign-off judges the routed block without the 108 delay cells (hold −0.8 ps on
+one endpoint on the flow's extraction).

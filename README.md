@@ -24,7 +24,9 @@ from one commit. On the extracted routed block, before its ECO, setup meets the 
 by 0.8 ps on one core endpoint (R25: setup −4.0 ps, hold −58.1 ps at FF on 851 endpoints), because the cut of slow
 clock nets now comes ahead of the repairs and the clock trunks are routed on M4 to M7. Global routing has no
 overflow and ends with setup and hold met on its own parasitics; detailed routing leaves 13 violations after eight
-passes. Global routing took 107 minutes against R25's 37 (the resizer's slew repair inside the global router's
+passes. The ECO stage's reroute of 108 delay cells collapsed in the router's first pass (about 920,000 violations,
+as in run R24), so the run was stopped there and `make signoff` started again at the same commit with
+`FLOW_FILL_SOURCE=detail_route`, which fills the routed block without the ECO: R26 is two invocations at one commit. Global routing took 107 minutes against R25's 37 (the resizer's slew repair inside the global router's
 incremental update, cause not isolated), so the run does not reach its verdict within 6 hours. The record and this
 status give R26's figures as far as the run had reached when they were written; its sign-off verdict follows in the
 record.
@@ -63,7 +65,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted, before the ECO (R26): core setup +44.9 ps, fabric +223.7 ps; hold core −0.8 ps on 1 endpoint, fabric +8.8 ps (R25: setup −4.0 ps on 1, hold at FF −58.1 ps on 851); the ECO stage put 108 delay cells in front of the endpoints under 8 ps | ECO stage report, run R26; sign-off run R25 | open until signed off |
+| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted, before the ECO (R26): core setup +44.9 ps, fabric +223.7 ps; hold core −0.8 ps on 1 endpoint, fabric +8.8 ps (R25: setup −4.0 ps on 1, hold at FF −58.1 ps on 851); the ECO stage's reroute of 108 delay cells collapsed, and the block is signed off without them | ECO stage report, run R26; sign-off run R25 | open until signed off |
 | Utilization | 52% (the own check allows ± 2 points) | 53.4% on R23's final database (outline 1.245 to 1, 163,651 placed cells against the specification's corrected routed size of about 160,000), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; the check passes on it since `a9d2ffb` (it had failed on the plan's 50,000 cells); 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R15 | met on R23, not yet signed off |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
@@ -89,10 +91,12 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   The shorts are what LVS counts.
 - DRC's V1 corner-to-corner rule (V1.S.2, two markers in R23's sample of 114 windows) is not in the technology LEF,
   so the router cannot avoid it; the deck samples windows, so other draws may find more or none.
-- The ECO stage routes only up to 400 delay cells: 774 cells on R23's routed block collapsed in the router's first
-  pass (run R24; 3,507 in R21 likewise), and the cause is not found. Above that, or where the router fails, the stage
-  keeps the routed block, and hold after routing is then what the global-routing stage left. The 400 is a guard read
-  from two runs.
+- The ECO stage's reroute collapses in the router's first pass (no violation at 20% of the die, about 920,000 at
+  30%) with 108 delay cells on R26's routed block, as with 774 on R23's (run R24), while 280 on R23's routed with
+  624 violations; the cause is not found. R26 was therefore stopped in the ECO stage and finished with
+  `FLOW_FILL_SOURCE=detail_route` (fill from the routed block, without the ECO), and its hold after routing is what
+  the global-routing stage left. Above 400 cells, where the router stops, or above 50 violations, the stage keeps
+  the routed block itself, but only after the collapsed pass, which took 90 minutes in R24.
 - The cut of slow clock nets moves the slow net up the tree: each copy hangs on the driver's input net, so in run R26
   the third round ended at the root (`clknet_0_core_clk` at 262.4 ps, three loads), whose copy then hangs on the
   `core_clk` port net, which is not read again, and `fabric_clk`'s port net stood at 143.5 ps. A trunk net with two
