@@ -22,7 +22,10 @@ the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's st
 no row. R24 was an ECO on R23's routed database with the scripts of ``a9d2ffb``, stopped by the router; it has a record
 but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, ``98a530f``; its record says how),
 its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run ended
-``SIGNOFF OPEN`` and wrote ``signoff.csv``. R15 took R14's global-routing database on
+``SIGNOFF OPEN`` and wrote ``signoff.csv``. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
+ECO stage's collapsed reroute and started again at the same commit with ``FLOW_FILL_SOURCE=detail_route`` (its
+record says how), its figures those of the ECO stage's read of the extracted routed block before the ECO, hold at
+FF. R15 took R14's global-routing database on
 through detailed routing, the views and the whole sign-off run in the same clone (at ``cc4d472``, ``81fbbfe`` and
 ``ca3c651``), and its figures are those of the flow's final report on extracted parasitics, hold at SS. R16 is a clean
 clone of ``81fbbfe`` with the chain order, leaf cuts and port buffers of ``f0f2052``. R17 was a pair of global-routing
@@ -55,6 +58,7 @@ R20   routing trial, no repair     −460.7     −173,287       −32.2      0 
 R21   detailed routing, extracted  +10.9      0              −51.1      0          16     52.8%   21,825
 R23   ECO stage, extracted         −46.2      −113.4         −15.1      0          10     53.4%   22,115
 R25   ECO stage, extracted         −4.0       −4.0           −48.6      0          14     53.2%   21,996
+R26   ECO stage, extracted         +44.9      0              −0.8       0          13     53.1%   21,981
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
