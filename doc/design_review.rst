@@ -194,7 +194,10 @@ README.
      - Stage times and peak memory in the records of runs R19, R20, R21 and R23 (about 5.1 hours to the verdict
        summed by stage). Run R25, a clean clone at twelve threads in three steps at three commits with one build
        folder, reached its verdict in about 4 hours 33 minutes of stage time (3 hours 15 minutes to the sign-off run,
-       78 minutes of sign-off); a clean ``make signoff`` within 6 hours in one invocation at one commit is not yet
+       78 minutes of sign-off). Run R26, one invocation on a clean clone of ``93360c1``, took 4 hours 26 minutes to
+       the end of detailed routing (global routing 107 minutes against R25's 37, the resizer's slew repair inside the
+       global router's incremental update); its ECO reroute collapsed and was stopped, and the run finished in a
+       second invocation at the same commit. A clean ``make signoff`` within 6 hours in one invocation is not
        shown.
    * - C4
      - The die range of 52,000 to 56,000 um² did not give the stated 50% to 54%.
@@ -234,7 +237,10 @@ README.
        routed block: incremental global routing in a new session keeps every unchanged net's guides, and 280 delay
        cells routed in one first pass (624 violations), while 774 collapsed (941,408 violations, then DRT-0255).
        The ECO stage now inserts and routes up to 400 cells and otherwise keeps the routed block, with the reason in
-       its report; run R25 is the first chain with it. Not closed.
+       its report; run R25 is the first chain with it. Run R26, with the cut of slow clock nets ahead of the
+       repairs: global routing ends with hold met (+2.8 ps core, +10.1 ps fabric), and the extracted routed block
+       misses hold by 0.8 ps on one endpoint (R25: −58.1 ps on 851); the ECO's reroute of 108 delay cells collapsed
+       in the router's first pass as R24's 774 had. Not closed.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,
