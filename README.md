@@ -6,12 +6,12 @@ round trip. Four decode lanes run the MQ and bit-plane decoders, and one shared 
 and MagRef passes. The block is built flat in ASAP7 on RVT and LVT cells only (no SLVT), with a 900 MHz core clock,
 a 600 MHz stream clock and nine SRAM macros.
 
-<img src="runs/r25_route.png" width="420" alt="routed rizhao_htx, run R25, router markers in red">
+<img src="runs/r26_route.png" width="420" alt="routed rizhao_htx, run R26, router markers in red">
 
-The picture shows the routed block of run R25 in the 52% outline (the route image of `flow/scripts/route_image.py`
-on its final database): the eight lane SRAMs along the north and south edges, the lanes' logic between them, the
-ingest, pass table SRAM, encoder and assembler in the central band, and in red the 14 violations that the router's
-eight passes left.
+The picture shows the routed block of run R26 in the 52% outline (the route image of `flow/scripts/route_image.py`
+on its final database, commit `93360c1`): the eight lane SRAMs along the north and south edges, the lanes' logic
+between them, the ingest, pass table SRAM, encoder and assembler in the central band, and in red the 13 violations
+that the router's eight passes left.
 
 ## Status
 
