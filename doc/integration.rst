@@ -84,28 +84,29 @@ Inside the block the insertion delay must stay within 350 ps and the skew within
 corner (RIZHAO-HTX specification, section Clock tree). These limits are not met: three attempts at the trees miss
 them (README, Status), and the block has no release run yet.
 
-The following table comes from ``make clock-latency`` on the final database of run R23 in the 52% outline, whose fill
-and final database were built from the routed block without the hold ECO (that stage needs 294 delay cells that it
-cannot yet route). It is not a release figure, and it will be measured again on the release run. All figures are
-in ps.
+The following table comes from ``make clock-latency`` on the final database of run R26 (commit ``93360c1``) in the
+52% outline. Its fill and final database were built from the routed block without the hold ECO, whose reroute
+collapsed (runs/r26_one_invocation.rst). No release run has been made, so these are not release figures. All
+figures are in ps.
 
 =============== ====== ========== ============ ============ ============ ======
 Clock           Corner Insertion  Port         Port         Port         Skew
                                   registers,   registers,   registers,
                                   minimum      maximum      mean
 =============== ====== ========== ============ ============ ============ ======
-``core_clk``    SS     550.5      none         none         none         134.5
-``core_clk``    TT     455.0      none         none         none         132.8
-``core_clk``    FF     404.2      none         none         none         135.3
-``fabric_clk``  SS     363.6      274.0        295.6        287.7        133.9
-``fabric_clk``  TT     298.9      210.2        232.2        227.2        126.3
-``fabric_clk``  FF     266.1      175.6        197.5        193.8        124.7
+``core_clk``    SS     541.4      none         none         none         114.7
+``core_clk``    TT     421.0      none         none         none         97.2
+``core_clk``    FF     355.6      none         none         none         86.8
+``fabric_clk``  SS     315.4      286.3        312.9        304.1        118.2
+``fabric_clk``  TT     242.6      216.8        242.6        234.0        100.2
+``fabric_clk``  FF     203.8      178.0        203.8        195.0        90.8
 =============== ====== ========== ============ ============ ============ ======
 
-The earliest sink arrives at 416.0, 322.1 and 268.9 ps on ``core_clk`` and at 229.7, 172.6 and 141.4 ps on
-``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 472.5, 371.6 and 316.2 ps on ``core_clk`` and 296.6,
-235.4 and 202.9 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
-both) span 21.5 to 22.0 ps at each corner, so a chip budget built on their mean holds them within about 11 ps.
+The earliest sink arrives at 426.7, 323.8 and 268.8 ps on ``core_clk`` and at 197.3, 142.4 and 113.0 ps on
+``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 480.3, 366.7 and 305.7 ps on ``core_clk`` and 268.0,
+205.4 and 171.7 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
+both) span 25.8 to 26.6 ps at each corner, so a chip budget built on their mean holds them within about 14 ps. On
+run R23's database the core clock read 550.5 ps and 134.5 ps at SS: the trunks now run on M4 to M7.
 
 Each figure is the arrival of the rising clock edge at a sink, late, with the derates of the constraints and the
 final SPEF, counted from the clock pin. Insertion is the latest arrival over all sinks, and skew is the latest less
