@@ -151,3 +151,30 @@ the same clone and build folder, at the same commit, with ``FLOW_FILL_SOURCE=det
 routed block without the ECO. Make kept every earlier stage (their inputs unchanged). R26 is therefore two
 invocations at one commit, and the sign-off judges the routed block without the 108 delay cells (hold −0.8 ps on
 one endpoint on the flow's extraction).
+
+Sign-off
+========
+
+The second invocation ran fill (191 s), final, the views and the sign-off run at twelve cores, which ended after 91
+minutes (5,438 s to its last check), and the own checks; it took 2 hours 2 minutes in all:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rizhao_htx (not signed off): 22 passed; failed: drc, clocks; open: routing, lvs, slack, electrical
+   FAIL  drc          3 of 4 items passed: nothing fails under the pending row rizhao_htx:drc: remove the row
+   FAIL  clocks       16 of 17 items passed: nothing fails under the pending row rizhao_htx:clocks: remove the row
+   OPEN  lvs          shorts: VDD to g_lane[0].u_lane._13388_ to g_lane[0].u_lane._21730_
+   OPEN  electrical   slew/func/SS: 8 pins over; worst clkbuf_0_core_clk/A 0.22 ns, clkbuf_0_core_clk_slew/A 0.2065 ns
+                      slew/func/TT and FF: 2 pins over; the same two pins (186.6 and 173.5 ps)
+   OPEN  slack        hold/func/FF: -0.000802 ns, u_assembler.out_data[42] to u_output_fifo.g_entry[2].entry_word[42]/D;
+                      1 of 52543 endpoints miss
+   OPEN  routing      M2 end-of-line keep-outs (6) and spacing (1), M3 spacing (4), M3 shorts (2)
+
+DRC (V1.S.2 gone in this draw) and clocks (the core port skew of R25 gone) now pass, so their pending rows are
+removed; the verdict is FAIL only because those rows were still listed. Setup passes at every corner. Hold misses
+by 0.8 ps on one endpoint at FF. The electrical misses are the root of the core clock: the third cut round hung a
+copy of the root buffer on the ``core_clk`` port net. ``signoff.csv`` is written by ``--record``.
+
+Own checks: scan shift, four-state, Vt mix (RVT 14,062.4 um², LVT 31,807.7 um², no SLVT), SLVT in the GDS and
+utilization (53.1%) pass; the clock trees fail: core 541.4 ps and 172.9 ps at SS, 355.6 ps and 122.6 ps at FF;
+fabric 315.4 ps and 147.4 ps at SS, 203.8 ps and 107.0 ps at FF (R25: core 587.6 ps at SS).

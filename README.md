@@ -27,9 +27,12 @@ overflow and ends with setup and hold met on its own parasitics; detailed routin
 passes. The ECO stage's reroute of 108 delay cells collapsed in the router's first pass (about 920,000 violations,
 as in run R24), so the run was stopped there and `make signoff` started again at the same commit with
 `FLOW_FILL_SOURCE=detail_route`, which fills the routed block without the ECO: R26 is two invocations at one commit. Global routing took 107 minutes against R25's 37 (the resizer's slew repair inside the global router's
-incremental update, cause not isolated), so the run does not reach its verdict within 6 hours. The record and this
-status give R26's figures as far as the run had reached when they were written; its sign-off verdict follows in the
-record.
+incremental update, cause not isolated), so the run does not reach its verdict within 6 hours. Its sign-off run ended `SIGNOFF FAIL`: 22 checks pass,
+DRC and clocks pass their items but failed because their pending rows were still listed (removed since), and
+routing (13 router violations), LVS (two M3 shorts against power via stacks), slack (hold −0.8 ps at FF on one
+endpoint; setup met) and electrical (8 pins at SS, worst the input of the core clock's root buffer at 220 ps) are
+open. Own checks: scan shift, four-state, Vt mix, SLVT and utilization (53.1%) pass; the clock trees fail (core
+541.4 ps and 172.9 ps at SS, fabric 315.4 ps and 147.4 ps). `runs/signoff.csv` is R26's.
 
 The last complete sign-off run is R25's (runs/r25_clean_clone.rst; a clean clone in three steps at three commits),
 in the 52% outline, which ended `SIGNOFF OPEN`: 22 checks pass (the locked die-area goal among them), and routing,
