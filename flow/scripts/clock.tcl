@@ -374,6 +374,18 @@ proc split_slow_clock_nets {limit} {
             $iterm disconnect
             $iterm connect $part_net
         }
+        # Where the buffer is fed from a port, both halves' buffers stay at the buffer's place
+        # beside the pin: run R26's third round put a copy of the core_clk root buffer at the
+        # centre of its loads, and the port net then reached 220 ps of slew at SS.
+        set input_net [[$buffer findITerm A] getNet]
+        if {$input_net ne "NULL" && [llength [$input_net getBTerms]] > 0} {
+            lassign [$buffer getLocation] bx by
+            $copy setLocation $bx $by
+            $copy setPlacementStatus PLACED
+            puts [format "clock: %s at %.1f ps of slew cut in two beside its port (%d loads)" [$net getName] $worst [llength $loads]]
+            incr added
+            continue
+        }
         foreach target [list $buffer $copy] part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
             set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
             set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]

@@ -32,10 +32,11 @@ stage_report eco_routed
 
 # The global-routing stage puts delay cells in front of the hold misses on its own parasitics;
 # this stage takes what still misses on the extracted parasitics (flow/scripts/hold.tcl), in one
-# round, since each round costs a router session. The margin covers the new nets, which have no
-# extracted parasitics when the misses are read.
+# round, since each round costs a router session. Endpoints under 2 ps are taken: the stage's
+# extracted reading of run R26 (-0.8 ps on 1 endpoint) equalled sign-off's, and each endpoint
+# taken costs reroute; with 8 ps, R26 took 108 endpoints and the reroute collapsed.
 source flow/scripts/hold.tcl
-set eco_hold_margin_ps   8
+set eco_hold_margin_ps   2
 set eco_setup_reserve_ps 60
 set eco_delay_cell       HB2xp67_ASAP7_75t_L
 
@@ -76,6 +77,9 @@ proc keep_routed_block {reason} {
     exit 0
 }
 
+# The make rule runs this stage under a time limit (FLOW_ECO_TIMEOUT, flow/scripts/eco_run.sh)
+# and keeps the routed block the same way when the limit is reached: run R26's reroute of 108
+# cells had reached 30% of its first pass with 919,752 violations after 31 minutes.
 # Run R24 (774 delay cells on run R23's routed block) took the router's first pass from no
 # violation at 20% to 941,408 at 30%, and its second pass stopped on DRT-0255, while 280 cells on
 # the same block ended the first pass with 624 violations. Above eco_max_cells the cells are not

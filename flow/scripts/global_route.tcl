@@ -35,31 +35,6 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # ============================================================================
-# Clock nets over the slew limit
-# ============================================================================
-
-# The trees are built on estimated clock wires; on the global routes some of their nets exceed the
-# 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps are cut in two and the block is routed
-# again, before any repair, since a cut speeds the clock to half of the net's loads: after the
-# delay cells it undid the hold repair (run R25: -34.0 ps on 739 core endpoints). Parasitics are
-# estimated from placement once before the global-routing ones, or the resizer stops on EST-0104
-# (inconsistent parasitics state), as it did with the global-routing estimate alone.
-# A copy of the driving buffer hangs on the driver's input net at the centre of its own loads, so
-# that net grows: in run R25 (one round) the input of clkbuf_1_0_0_fabric_clk_slew saw 175 ps at
-# TT. The nets are therefore read again after each route, for up to three rounds; the stage's
-# clock report lists what is left.
-set slew_rounds 0
-while {$slew_rounds < 3 && [split_slow_clock_nets 120] > 0} {
-    incr slew_rounds
-    detailed_placement
-    global_route -congestion_iterations 100 -verbose \
-        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-}
-puts "clock: slow clock nets cut in $slew_rounds rounds"
-
-# ============================================================================
 # Repair on routed parasitics
 # ============================================================================
 
@@ -93,6 +68,36 @@ if {$global_route_repair} {
 }
 
 # ============================================================================
+# Clock nets over the slew limit
+# ============================================================================
+
+# The trees are built on estimated clock wires; on the global routes some of their nets exceed the
+# 150 ps limit (flow/scripts/clock.tcl). Those over 120 ps are cut in two and the block is routed
+# again, before the hold cells go in, since a cut speeds the clock to half of the net's loads: after the
+# delay cells it undid the hold repair (run R25: -34.0 ps on 739 core endpoints). Parasitics are
+# estimated from placement once before the global-routing ones, or the resizer stops on EST-0104
+# (inconsistent parasitics state), as it did with the global-routing estimate alone.
+# The cut rounds come after the repair of slew and setup: in run R26, with the rounds first,
+# repair_design took about 80 of the stage's 107 minutes, single-threaded in the global router's
+# incremental update; in run R25 the same repair directly after the first route left the whole
+# stage at 37 minutes. The cut changes clock nets only; the hold cells and the last setup pass
+# below are read after it.
+# A copy of the driving buffer hangs on the driver's input net at the centre of its own loads, so
+# that net grows: in run R25 (one round) the input of clkbuf_1_0_0_fabric_clk_slew saw 175 ps at
+# TT. The nets are therefore read again after each route, for up to three rounds; the stage's
+# clock report lists what is left.
+set slew_rounds 0
+while {$slew_rounds < 3 && [split_slow_clock_nets 120] > 0} {
+    incr slew_rounds
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $build_dir/reports/global_route.congestion.rpt
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+puts "clock: slow clock nets cut in $slew_rounds rounds"
+
+# ============================================================================
 # Hold on the global-routing parasitics
 # ============================================================================
 
@@ -101,9 +106,11 @@ if {$global_route_repair} {
 # and extracted). Delay cells go in front of the failing endpoints here, before detailed
 # routing, so that the router places and routes them with every other net (flow/scripts/hold.tcl).
 source flow/scripts/hold.tcl
-# 10 ps over the global-routing parasitics: with 5 ps, run R23's extracted block missed hold at FF
-# by up to 15.1 ps on 47 endpoints.
-set grt_hold_margin_ps     10
+# 15 ps over the global-routing parasitics: with 5 ps, run R23's extracted block missed hold at FF
+# by up to 15.1 ps on 47 endpoints, and with 10 ps run R26's by 0.8 ps on 1, which left the
+# ECO stage to reroute the routed block. The 5 ps beyond R26's miss also keep hold inside the
+# block when the chip reads it in flat timing, which read 4 to 6 ps worse on other ASAP7 blocks.
+set grt_hold_margin_ps     15
 set grt_setup_reserve_ps   60
 set grt_hold_cell          HB2xp67_ASAP7_75t_L
 set grt_hold_rounds        4
