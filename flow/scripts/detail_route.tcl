@@ -41,6 +41,15 @@ set route_schedule {
     {9 -6 8 256 256 256 0.99 2 0}
     {5 -2 8  32  32  32 0.95 0 0}
 }
+# After the whole schedule, three closing passes rip up the nets near what is left, at a high
+# cost on fixed shapes: runs R21 to R26 ended with the same kind of residue (R26: 14, 13 and 13 in
+# its last three passes), signal wires in spacing and shorts against the M3 landings of power
+# via stacks, which the schedule's cost on fixed shapes (at most 256) did not move.
+set closing_schedule {
+    {7 -3 16  512  512 1024 0.99 2 0}
+    {5 -2 16   64   64  256 0.95 0 0}
+    {9 -5 16 1024 1024 2048 0.99 2 0}
+}
 proc route_by_schedule {options schedule passes} {
     detailed_route {*}$options -single_step_dr
     foreach step [lrange $schedule 0 [expr {$passes - 1}]] {
@@ -50,6 +59,11 @@ proc route_by_schedule {options schedule passes} {
 }
 if {$route_iterations > [llength $route_schedule]} {
     stage_error "route_iterations is $route_iterations, but the schedule has [llength $route_schedule] passes"
+}
+if {$route_iterations == [llength $route_schedule]} {
+    set route_schedule [concat $route_schedule $closing_schedule]
+    set route_iterations [llength $route_schedule]
+    lset route_options 1 [expr {$route_iterations - 1}]
 }
 route_by_schedule $route_options $route_schedule $route_iterations
 
