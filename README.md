@@ -180,7 +180,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make place` | synthesis, scan flop swap, floorplan, power grid and timing-driven placement under `build/flow/` |
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make eco` | hold on the extracted routed block: delay cells in front of the endpoints under 8 ps, only the changed nets routed again (up to 400 cells; otherwise the routed block is kept, see Known weaknesses) |
+| `make eco` | hold on the extracted routed block: delay cells in front of the endpoints under 2 ps, only the changed nets routed again (up to 400 cells, within 45 minutes; otherwise the routed block is kept, see Known weaknesses) |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make route-image` | picture of the routed block with the detailed router's markers |
 | `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
