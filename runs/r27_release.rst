@@ -1,0 +1,148 @@
+=====================================================
+R27: make signoff on a clean clone, release 1.0 run
+=====================================================
+
+Run R27 is one invocation of ``make signoff FLOW_THREADS=12 FLOW_ROUTE_THREADS=12 SIGNOFF_CORES=12
+"SIGNOFF_FLAGS=--record --release"`` on a clean clone with an empty build folder, on a machine of the same kind as
+run R26's but not the same one. The clone was made at ``af77d28`` and moved on to ``99eba9f`` while synthesis ran;
+the only file that differs between the two, ``flow/scripts/detail_route.tcl``, is read first by the
+detailed-routing stage, so every stage ran the scripts of ``99eba9f``. A first start at ``39185f0`` was stopped in
+synthesis after two minutes, when the changes below were made; nothing of it was kept. The sign-off run applies the
+release bars, so it is the release run of 1.0 as well: an open item fails it.
+
+Changes since run R26
+=====================
+
+- ``af77d28``: the global-routing stage repairs slew and setup directly after its first route and cuts the slow
+  clock nets after that repair, as run R25 ordered them (R25: 37 minutes for the stage; R26, cut first: 107, of
+  which about 80 in ``repair_design``). The hold cells go in at 15 ps over the global-routing parasitics (R26:
+  10 ps, extracted −0.8 ps on one endpoint). A slow net whose buffer is fed from a port is cut with both buffers
+  left beside the pin (R26: the root's copy at the centre of its loads put the ``core_clk`` port net at 220 ps).
+  The ECO stage takes the endpoints under 2 ps (R26: under 8 ps, 108 cells) and runs under a limit of 45 minutes,
+  at which the routed block is kept (``flow/scripts/eco_run.sh``).
+- ``99eba9f``: three closing passes after the detailed-routing schedule, at a high cost on fixed shapes (R26: 14,
+  13 and 13 violations in its last three passes, against power via stacks).
+
+Placement and clock trees
+=========================
+
+.. code-block:: text
+
+   synth run time 175.62 s and peak memory 777792 kB
+   floorplan run time 214.27 s and peak memory 2684364 kB
+   place run time 3235.43 s and peak memory 3585564 kB       utilization 48.14%, 145,193 cells, core +71.0 ps
+   stitch run time 47.99 s and peak memory 1607292 kB        core +60.4 ps
+   cts run time 656.91 s and peak memory 3869884 kB          core -83.8 ps on 5, hold core +5.4 ps, fabric +7.2 ps
+
+Synthesis to the clock trees took 72 minutes (R26: 84). These stages ran R26's scripts, yet placement meets the core
+clock by 71.0 ps against R26's 51.7 ps, and the tree stage ends 83.8 ps short on five core endpoints where R26 ended
+at +2.7 ps: the threaded stages gave other results on this machine. The worst path at the tree stage starts at
+``u_input_fifo.rd_data[10]``, behind the input FIFO's head gate and four of the tree builder's delay buffers
+(launch clock 423.9 ps at SS), and runs through three placement buffers at up to 132.9 ps of slew into
+``u_ingest``, against a capture clock of 373.8 ps. The stage's own setup repair reported no violation before its
+detailed placement; the stage report after it reads the miss. The global-routing stage's setup repair takes it.
+
+Global routing
+==============
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 182 slew violations.
+   [INFO RSZ-0038] Inserted 209 buffers in 111 nets.
+   [INFO RSZ-0094] Found 468 endpoints with setup violations.
+   clock: clknet_1_0_0_fabric_clk at 120.1 ps of slew cut in two (5 loads)
+   clock: clknet_1_1_0_fabric_clk at 141.2 ps of slew cut in two (5 loads)
+   clock: delaynet_55_core_clk at 135.4 ps of slew cut in two (3 loads)
+   clock: clknet_3_7_0_core_clk_regs at 121.0 ps of slew cut in two (10 loads)
+   clock: clknet_1_1_0_fabric_clk_regs at 170.8 ps of slew cut in two (9 loads)
+   clock: clknet_1_1_0_core_clk at 121.8 ps of slew cut in two (5 loads)
+   clock: clknet_1_1_0_fabric_clk_slew at 148.6 ps of slew cut in two (3 loads)
+   clock: clknet_0_core_clk at 243.5 ps of slew cut in two beside its port (3 loads)
+   clock: slow clock nets cut in 3 rounds
+   hold: round 0, 7088 endpoints under 15 ps of hold slack
+   hold: 7747 delay cells added; 1 endpoints still under 15 ps, 0 of them left for lack of setup slack
+   [INFO RSZ-0094] Found 43 endpoints with setup violations.
+   stage            global_route
+   utilization_pct  53.91
+   cells            167284
+   setup core_clk                 wns      30.4 ps  tns         0.0 ps  failing 0
+   setup fabric_clk               wns     272.2 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns      12.3 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns      14.7 ps  tns         0.0 ps  failing 0
+   run time 4481.56 s and peak memory 5733180 kB
+
+No overflow in any of the six routes (29.76% of the M2 to M7 resources at the first, 30.72% at the last). The stage
+took 75 minutes (R26: 107, R25: 37). A stack sample of the running ``repair_design`` showed where the time goes:
+each repeater that the resizer adds has its wire parasitics read at once, which calls the global router's update of
+dirty routes, a FastRoute run with its congestion history, single-threaded. The stage's time therefore follows the
+number of nets that the repairs change; the order of repair and cut is not shown to be the cause.
+
+The hold margin of 15 ps took 7,747 delay cells where R26's 10 ps took 1,786; 7,088 endpoints lay under 15 ps in the
+first round. Utilization rose from R26's 53.12% to 53.91% at this stage, inside the 52% ± 2 of
+the own check, and the global routes from 30.33% to 30.72% of the resources.
+
+The worst setup path at the end of the stage (+30.4 ps) runs in lane 3's bit-plane decoder from ``block_state[2]``
+to ``above_sign[23]``, 23 stages deep with seven placement and wire buffers; it carries a 113 ps ``HB4xp67`` delay
+cell of the tree stage's hold repair right behind its launching flop, which this path pays for in setup.
+
+The third cut round found the root net ``clknet_0_core_clk`` at 243.5 ps (R26: 262.4 ps) and now cut it with both
+buffers beside the ``core_clk`` pin.
+
+Detailed routing
+================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 63583.     first pass, 24.1 minutes
+   [INFO DRT-0199]   Number of violations = 6425.      29.6 minutes
+   [INFO DRT-0199]   Number of violations = 1397.      11.9 minutes
+   [INFO DRT-0199]   Number of violations = 544.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 13.       end of the eight-pass schedule
+   [INFO DRT-0199]   Number of violations = 12.       closing passes, 12 s for the three
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 6.
+   setup core_clk                 wns      60.7 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns      32.2 ps  tns         0.0 ps  failing 0
+   drc_violations   6
+   run time 5261.30 s and peak memory 25865604 kB
+
+The schedule ended at 13 as in R26, and the closing passes at high fixed-shape cost took it to 6 in 12 seconds. Left:
+three M2 end-of-line keep-outs of ``net39900`` at the pin of lane 3's ``bottom_sign[70]`` flop (R26 had three at a
+lane 3 flop pin too), two M3 shorts of ``g_lane[3].u_lane._11606_`` and ``g_lane[0].u_lane._5736_`` against
+``VDD``, and one M3 spacing of ``net21488`` against ``VDD``, all three at the M3 landings of power via stacks. The
+stage took 88 minutes (R26: 75), with 5,961 more cells.
+
+The router's late passes each took seconds, and each closing pass removed violations, so more closing passes are
+the next step for the detailed-routing stage.
+
+ECO stage
+=========
+
+.. code-block:: text
+
+   stage            eco_routed
+   setup core_clk                 wns      45.1 ps  tns         0.0 ps  failing 0
+   setup fabric_clk               wns     278.0 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns       6.3 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns       7.8 ps  tns         0.0 ps  failing 0
+   hold: 0 delay cells added; 0 endpoints still under 2 ps, 0 of them left for lack of setup slack
+   eco_routed       no (no endpoint under 2 ps)
+   run time 318.65 s and peak memory 5831672 kB
+
+On the flow's extraction of the routed block, setup meets by 45.1 ps and hold by 6.3 ps (R26: −0.8 ps on one
+endpoint), so the stage adds no cell and keeps the routed block, in 5 minutes. The 15 ps margin at global routing
+closed hold after routing without the ECO's reroute.
+
+Why the ECO's reroute collapsed
+-------------------------------
+
+The ECO's detailed routing runs the router in single steps, and its first step asks for rip-up of every net
+(mode 1) over the die. The detailed router's own schedule, on a block that already has routing, turns that mode
+into its incremental mode for the first three passes, which routes only the nets without wires and treats the rest
+as fixed; the single-step interface takes the mode as given. So the ECO's first pass ripped up and rerouted every
+net of each worker of the routed block from the ECO's new guides, which is where R24 and R26 reached about 920,000
+violations. This was read in the router's source; it explains both collapses but is not yet shown by a run. The
+ECO's first step should ask for the incremental mode (3).

@@ -18,7 +18,13 @@ that the router's eight passes left.
 The block is not signed off, and release 1.0 is not cut (no `signoff run --release` has been run). The RTL is
 frozen at commit `2c9a6fa` (specification, section RTL freeze).
 
-The newest run is R26 (runs/r26_one_invocation.rst): one invocation of `make signoff` at twelve threads on a clean
+Run R27 (runs/r27_release.rst), one invocation of `make signoff` with the release bars at twelve threads on a clean
+clone of `99eba9f`, has reached the sign-off run: synthesis to the end of detailed routing took 4 hours 1 minute
+(global routing 75 minutes against R26's 107), detailed routing leaves 6 violations (R26: 13) after three new closing
+passes, and on the flow's extraction of the routed block setup meets by 45.1 ps and hold by 6.3 ps, so the ECO stage
+adds nothing and keeps the routed block. Its verdict is not in yet; until it is, the figures below are R26's.
+
+The last complete run is R26 (runs/r26_one_invocation.rst): one invocation of `make signoff` at twelve threads on a clean
 clone of `93360c1` with an empty build folder, the first run whose stages, views, sign-off and own checks all come
 from one commit. On the extracted routed block, before its ECO, setup meets the core clock by 44.9 ps and hold misses
 by 0.8 ps on one core endpoint (R25: setup −4.0 ps, hold −58.1 ps at FF on 851 endpoints), because the cut of slow
