@@ -137,10 +137,14 @@ global_connect
 # Detailed route
 # ============================================================================
 
-# A first pass over the die, which keeps the routed nets and routes the changed ones, then passes
-# that rip up only the violations' nets (the schedule's steps as in flow/scripts/detail_route.tcl).
+# A first pass over the die in the router's incremental rip-up mode (3), which routes only the nets
+# without wires and keeps every routed net as it is, then passes that rip up only the violations'
+# nets (the schedule's steps as in flow/scripts/detail_route.tcl). The router's own schedule turns
+# rip-up of every net (1) into the incremental mode for its first three passes on a block that
+# has routing, but a single step takes the mode as given: with mode 1 the first pass rerouted every
+# net of each worker, and runs R24 and R26 reached about 920,000 violations at 30% of it.
 set eco_route_schedule {
-    {7  0 3   8   0   8 0.95 1 1}
+    {7  0 3   8   0   8 0.95 3 1}
     {5 -5 3   8   8   8 0.95 0 1}
     {5 -2 4   8   8   8 0.95 0 1}
     {5 -3 6   8   8  16 0.95 0 0}

@@ -19,7 +19,7 @@ The block is not signed off, and release 1.0 is not cut (no `signoff run --relea
 frozen at commit `2c9a6fa` (specification, section RTL freeze).
 
 Run R27 (runs/r27_release.rst), one invocation of `make signoff` with the release bars at twelve threads on a clean
-clone of `99eba9f`, has reached the sign-off run: synthesis to the end of detailed routing took 4 hours 1 minute
+clone of `99eba9f`, has reached the sign-off run: synthesis to the end of detailed routing took 3 hours 58 minutes
 (global routing 75 minutes against R26's 107), detailed routing leaves 6 violations (R26: 13) after three new closing
 passes, and on the flow's extraction of the routed block setup meets by 45.1 ps and hold by 6.3 ps, so the ECO stage
 adds nothing and keeps the routed block. Its verdict is not in yet; until it is, the figures below are R26's.
