@@ -10,7 +10,7 @@ SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 
 .PHONY: test model-test model-check cases cases-check unit signoff-function signoff-early \
-        floorplan-check place-global signoff
+        floorplan-check place-global signoff release
 
 include flow/flow.mk
 
@@ -82,6 +82,12 @@ place-global: $(FLOW_BUILD)/place_global.odb
 signoff: views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The release run of the same build: the release bars, under which an open item fails, and a
+# comparison of the figures with runs/signoff.csv. signoff refuses --record together with
+# --release (SIGNOFF ERROR, run R27), so the record is written by a plain run of its own.
+release: views
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
 
 # ============================================================================
 # Own checks

@@ -188,6 +188,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make views` | detailed routing, antennas, fill, final database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make eco` | hold on the extracted routed block: delay cells in front of the endpoints under 2 ps, only the changed nets routed again (up to 400 cells, within 45 minutes; otherwise the routed block is kept, see Known weaknesses) |
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make release` | every stage and view, then `signoff run --release` (the release bars: an open item fails) into `build/signoff/release`; the record of `runs/signoff.csv` comes from a plain `make signoff SIGNOFF_FLAGS=--record`, since signoff refuses both flags in one run |
 | `make route-image` | picture of the routed block with the detailed router's markers |
 | `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
 | `make own-checks` | scan shift simulation, four-state reset simulation, SLVT and Vt mix, clock trees, utilization and outline |
