@@ -82,31 +82,29 @@ Pin             Edge   Layer  Place
 The chip delivers each clock to its pin and balances it against its own registers with the insertion delays below.
 Inside the block the insertion delay must stay within 350 ps and the skew within 80 ps on each clock, at every
 corner (RIZHAO-HTX specification, section Clock tree). These limits are not met: three attempts at the trees miss
-them (README, Status), and the block has no release run yet.
+them (README, Status); on the release run the core clock's insertion is within 350 ps at FF only.
 
-The following table comes from ``make clock-latency`` on the final database of run R26 (commit ``93360c1``) in the
-52% outline. Its fill and final database were built from the routed block without the hold ECO, whose reroute
-collapsed (runs/r26_one_invocation.rst). No release run has been made, so these are not release figures. All
-figures are in ps.
+The following table comes from ``make clock-latency`` on the final database of run R27 (flow of commit ``99eba9f``),
+the release run of 1.0, in the 52% outline (runs/r27_release.rst). All figures are in ps.
 
 =============== ====== ========== ============ ============ ============ ======
 Clock           Corner Insertion  Port         Port         Port         Skew
                                   registers,   registers,   registers,
                                   minimum      maximum      mean
 =============== ====== ========== ============ ============ ============ ======
-``core_clk``    SS     541.4      none         none         none         114.7
-``core_clk``    TT     421.0      none         none         none         97.2
-``core_clk``    FF     355.6      none         none         none         86.8
-``fabric_clk``  SS     315.4      286.3        312.9        304.1        118.2
-``fabric_clk``  TT     242.6      216.8        242.6        234.0        100.2
-``fabric_clk``  FF     203.8      178.0        203.8        195.0        90.8
+``core_clk``    SS     484.6      none         none         none         103.1
+``core_clk``    TT     381.8      none         none         none         86.8
+``core_clk``    FF     324.8      none         none         none         78.1
+``fabric_clk``  SS     280.2      257.2        280.2        272.5        105.9
+``fabric_clk``  TT     226.6      203.4        226.6        218.4        93.0
+``fabric_clk``  FF     196.2      172.4        196.2        187.6        85.3
 =============== ====== ========== ============ ============ ============ ======
 
-The earliest sink arrives at 426.7, 323.8 and 268.8 ps on ``core_clk`` and at 197.3, 142.4 and 113.0 ps on
-``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 480.3, 366.7 and 305.7 ps on ``core_clk`` and 268.0,
-205.4 and 171.7 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
-both) span 25.8 to 26.6 ps at each corner, so a chip budget built on their mean holds them within about 14 ps. On
-run R23's database the core clock read 550.5 ps and 134.5 ps at SS: the trunks now run on M4 to M7.
+The earliest sink arrives at 381.4, 295.0 and 246.6 ps on ``core_clk`` and at 174.3, 133.6 and 110.9 ps on
+``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 426.8, 332.3 and 279.8 ps on ``core_clk`` and 223.7,
+176.4 and 150.2 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
+both) span 23.0 to 23.7 ps at each corner, so a chip budget built on their mean holds them within about 12 ps. On
+run R26's database the core clock read 541.4 ps and 114.7 ps at SS.
 
 Each figure is the arrival of the rising clock edge at a sink, late, with the derates of the constraints and the
 final SPEF, counted from the clock pin. Insertion is the latest arrival over all sinks, and skew is the latest less
@@ -234,10 +232,9 @@ The constraints give the wiring outside the block 40% of the period of the pin's
 when the chain holds an odd number of flops and inverters. The order and length of each chain are written to
 ``build/flow/cts/chains.txt``.
 
-The shift simulation (``make check-scan-shift``) ran on the routed netlist of run R23, in the 52% outline (final
-database built without the hold ECO, so not a release netlist), as on R15's in the old outline before it. It traced
-16 chains of 821 to 1,667 flops, 25,820 in all, and each chain shifted its pattern without error in 1,731 shift
-cycles. 24 flops stay without scan. The first stages of the synchronizers and the reset synchronizers stay
+The shift simulation (``make check-scan-shift``) ran on the routed netlist of run R27, the release run of 1.0. It
+traced 16 chains of 821 to 1,667 flops, 25,820 in all, and each chain shifted its pattern without error in 1,731
+shift cycles. 24 flops stay without scan. The first stages of the synchronizers and the reset synchronizers stay
 plain flops, so that no chain passes through a synchronizer's first stage (RIZHAO-HTX specification, section Test and
 scan).
 
