@@ -146,3 +146,63 @@ as fixed; the single-step interface takes the mode as given. So the ECO's first 
 net of each worker of the routed block from the ECO's new guides, which is where R24 and R26 reached about 920,000
 violations. This was read in the router's source; it explains both collapses but is not yet shown by a run. The
 ECO's first step should ask for the incremental mode (3).
+
+Fill, final database and views
+==============================
+
+.. code-block:: text
+
+   fill run time 193.16 s and peak memory 5391184 kB
+   final run time 225.15 s and peak memory 4029528 kB
+   abstract run time 23.02 s and peak memory 1849016 kB
+   timing_model_ss run time 87.45 s and peak memory 3185628 kB
+   timing_model_tt run time 96.15 s and peak memory 3257020 kB
+   timing_model_ff run time 99.47 s and peak memory 3339152 kB
+   mode_sdc_func run time 88.97 s and peak memory 3247320 kB
+   mode_sdc_shift run time 68.62 s and peak memory 2658144 kB
+
+Every view was built in the invocation from the final database: GDS, LEF abstract, Liberty at SS, TT and FF (each
+corner in a session of its own, without the constraints' driving cells), routed netlist, SPEF and the SDC of both
+modes. ``make`` reached the sign-off step 4 hours 17 minutes after its start.
+
+The sign-off step
+=================
+
+.. code-block:: text
+
+   signoff run signoff/rizhao_htx.toml -j 12 --record --release --out build/signoff/full
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``signoff`` refuses ``--record`` with ``--release``: a release run compares its figures with the committed record
+(``runs/signoff.csv``, run R26's), so it cannot write that record itself. The invocation therefore went on to the
+own checks and ended with their failure and the sign-off error. The release run was started by hand at once in the
+same clone and build folder, on the same database and views, as ``signoff run signoff/rizhao_htx.toml -j 12
+--release --out build/signoff/release``; ``make release`` now gives that command after the views. R27 is thus one
+invocation of ``make signoff`` up to the sign-off step and the release run beside it, and no run of this build
+wrote the record.
+
+Own checks
+==========
+
+The own checks ran in the invocation on the final database, GDS and netlist (excerpts in runs/r27_reports.txt):
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 16 chains, 25820 of 25820 scan flops, lengths 821 to 1667, 24 flops without scan, 1731 shift cycles, 0 chains wrong
+   CHECK four_state PASS 0 of 3212 sampled edges with an unknown control output, 4 of 4 packet beats accepted, 0 records out
+   CHECK vt_mix PASS 0 SLVT, 0 other flavour, RVT 405721 (13646.6 um2), LVT 595017 (32223.4 um2), 9 macros apart
+   CHECK slvt_gds PASS 0 SLVT or SRAM-flavour placements, 0 shapes on 97/0, 2981810 placements in rizhao_htx
+   CHECK clock_tree_SS FAIL core_clk 25019 sinks insertion 484.6 ps skew 158.2 ps, fabric_clk 834 sinks insertion 280.2 ps skew 133.1 ps
+   CHECK clock_tree_TT FAIL core_clk 25019 sinks insertion 381.8 ps skew 128.1 ps, fabric_clk 834 sinks insertion 226.6 ps skew 113.3 ps
+   CHECK clock_tree_FF FAIL core_clk 25019 sinks insertion 324.8 ps skew 112.0 ps, fabric_clk 834 sinks insertion 196.2 ps skew 101.8 ps
+   CHECK utilization PASS utilization 53.9%, outline 1.245 to 1, 167284 placed cells, 9 macros
+
+The clock trees are the same form as R26's (attempt 1), and miss both caps at SS and the skew cap at FF; the core
+clock's insertion is within 350 ps at FF (324.8 ps) for the first time. Against R26 the core clock is 56.8 ps
+earlier at SS (541.4 to 484.6 ps) and its skew 14.7 ps less; the root cut beside the port and the machine's other
+placement both act on it, and the run does not separate the two. The latest core sink is in lane 2's stripe maps,
+the earliest in lane 0's bit-plane decoder. Utilization rose to 53.9% with the 7,747 delay cells (R26: 53.1%).
+
+``make clock-latency`` on the final database gives the chip's figures (doc/integration.rst): core clock 381.4 to
+484.6 ps at SS (mean 426.8 ps), fabric clock 174.3 to 280.2 ps, with the 214 fabric port registers at 257.2 to
+280.2 ps (mean 272.5 ps).
