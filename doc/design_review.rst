@@ -197,8 +197,10 @@ README.
        78 minutes of sign-off). Run R26, one invocation on a clean clone of ``93360c1``, took 4 hours 26 minutes to
        the end of detailed routing (global routing 107 minutes against R25's 37, the resizer's slew repair inside the
        global router's incremental update); its ECO reroute collapsed and was stopped, and the run finished in a
-       second invocation at the same commit. A clean ``make signoff`` within 6 hours in one invocation is not
-       shown.
+       second invocation at the same commit. Run R27, one invocation on a clean clone of ``99eba9f``, reached the
+       sign-off step in 4 hours 17 minutes (global routing 75 minutes, detailed routing 88), where ``signoff``
+       refused ``--record`` with ``--release``; the release run then ran by hand on the same build. A clean
+       ``make signoff`` to its verdict within 6 hours in one invocation is still not shown.
    * - C4
      - The die range of 52,000 to 56,000 um² did not give the stated 50% to 54%.
      - low
@@ -226,7 +228,10 @@ README.
      - The first pass, then passes limited to the violations' nets (``detailed_route -single_step_dr`` with
        ``step_dr``).
      - Runs R20, R21 and R23 (violations after each pass): 16 left in R21 and 10 in R23 after eight passes in 75 and
-       79 minutes, all but six of them M3 wires against the rails; the ten stand on the pending list.
+       79 minutes, all but six of them M3 wires against the rails; the ten stand on the pending list. Run R27 adds
+       three closing passes at a high cost on fixed shapes, which took the schedule's 13 to 6 in 12 seconds
+       (three M3 wires against power via stacks, three M2 end-of-line keep-outs at one flop pin); the six stand on
+       the pending list.
    * - L4
      - Hold after routing was not repaired in the chain.
      - high
@@ -240,7 +245,11 @@ README.
        its report; run R25 is the first chain with it. Run R26, with the cut of slow clock nets ahead of the
        repairs: global routing ends with hold met (+2.8 ps core, +10.1 ps fabric), and the extracted routed block
        misses hold by 0.8 ps on one endpoint (R25: −58.1 ps on 851); the ECO's reroute of 108 delay cells collapsed
-       in the router's first pass as R24's 774 had. Not closed.
+       in the router's first pass as R24's 774 had. Run R27, with the hold margin at global routing raised from 10
+       to 15 ps (7,747 delay cells): hold met by 6.3 ps on the flow's extraction of the routed block, so the ECO
+       stage added nothing. The collapse is traced, by a read of the router's source, to the ECO's single-step
+       first pass asking for rip-up of every net, which the router's own schedule would turn into its incremental
+       mode on a routed block; the ECO now asks for the incremental mode, which no run has yet exercised.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,
