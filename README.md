@@ -6,39 +6,36 @@ round trip. Four decode lanes run the MQ and bit-plane decoders, and one shared 
 and MagRef passes. The block is built flat in ASAP7 on RVT and LVT cells only (no SLVT), with a 900 MHz core clock,
 a 600 MHz stream clock and nine SRAM macros.
 
-<img src="runs/r26_route.png" width="420" alt="routed rizhao_htx, run R26, router markers in red">
+<img src="runs/r27_route.png" width="420" alt="routed rizhao_htx, run R27, router markers in red">
 
-The picture shows the routed block of run R26 in the 52% outline (the route image of `flow/scripts/route_image.py`
-on its final database, commit `93360c1`): the eight lane SRAMs along the north and south edges, the lanes' logic
-between them, the ingest, pass table SRAM, encoder and assembler in the central band, and in red the 13 violations
-that the router's eight passes left.
+The picture shows the released block of run R27 in the 52% outline (the route image of `flow/scripts/route_image.py`
+on its final database, flow of commit `99eba9f`): the eight lane SRAMs along the north and south edges, the lanes'
+logic between them, the ingest, pass table SRAM, encoder and assembler in the central band, and in red the 6
+violations that detailed routing left.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not cut (no `signoff run --release` has been run). The RTL is
-frozen at commit `2c9a6fa` (specification, section RTL freeze).
+The block is not signed off. Release 1.0 is cut from run R27 (flow of commit `99eba9f`) under the release bars, on
+which open items fail (section Release 1.0). The RTL is frozen at commit `2c9a6fa` (specification, section RTL
+freeze).
 
-Run R27 (runs/r27_release.rst), one invocation of `make signoff` with the release bars at twelve threads on a clean
-clone of `99eba9f`, has reached the sign-off run: synthesis to the end of detailed routing took 3 hours 58 minutes
-(global routing 75 minutes against R26's 107), detailed routing leaves 6 violations (R26: 13) after three new closing
-passes, and on the flow's extraction of the routed block setup meets by 45.1 ps and hold by 6.3 ps, so the ECO stage
-adds nothing and keeps the routed block. Its verdict is not in yet; until it is, the figures below are R26's.
+Run R27 (runs/r27_release.rst) is one invocation of `make signoff` at twelve threads on a clean clone of `99eba9f`
+with an empty build folder, up to the sign-off step, and the release run (`signoff run --release`) on the same build.
+Synthesis to the end of detailed routing took 3 hours 58 minutes (global routing 75 minutes against R26's 107), and
+`make` reached the sign-off step after 4 hours 17 minutes, where `signoff` refused `--record` together with
+`--release`; the release run was started by hand on the same build at once, and `make release` now runs it alone.
+Detailed routing leaves 6 violations (R26: 13) after three new closing passes. With the hold margin at global
+routing raised to 15 ps, the flow's extraction of the routed block meets setup by 45.1 ps and hold by 6.3 ps, so the
+ECO stage adds nothing, and the release run's timing passes at every corner in both modes (R26: hold −0.8 ps on one
+endpoint). Open in the release run: LVS (the two M3 shorts against power via stacks that routing left), electrical
+(35 signal pins over 0.15 ns at SS, worst 184.7 ps; R26: 8, all at the core clock's root, which is now within) and
+the items below. Own checks: scan shift, four-state, Vt mix, SLVT and utilization (53.9%) pass; the clock trees
+fail (core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS). The
+record `runs/signoff.csv` is still R26's, since no run of R27's build wrote it.
 
-The last complete run is R26 (runs/r26_one_invocation.rst): one invocation of `make signoff` at twelve threads on a clean
-clone of `93360c1` with an empty build folder, the first run whose stages, views, sign-off and own checks all come
-from one commit. On the extracted routed block, before its ECO, setup meets the core clock by 44.9 ps and hold misses
-by 0.8 ps on one core endpoint (R25: setup −4.0 ps, hold −58.1 ps at FF on 851 endpoints), because the cut of slow
-clock nets now comes ahead of the repairs and the clock trunks are routed on M4 to M7. Global routing has no
-overflow and ends with setup and hold met on its own parasitics; detailed routing leaves 13 violations after eight
-passes. The ECO stage's reroute of 108 delay cells collapsed in the router's first pass (about 920,000 violations,
-as in run R24), so the run was stopped there and `make signoff` started again at the same commit with
-`FLOW_FILL_SOURCE=detail_route`, which fills the routed block without the ECO: R26 is two invocations at one commit. Global routing took 107 minutes against R25's 37 (the resizer's slew repair inside the global router's
-incremental update, cause not isolated), so the run does not reach its verdict within 6 hours. Its sign-off run ended `SIGNOFF FAIL`: 22 checks pass,
-DRC and clocks pass their items but failed because their pending rows were still listed (removed since), and
-routing (13 router violations), LVS (two M3 shorts against power via stacks), slack (hold −0.8 ps at FF on one
-endpoint; setup met) and electrical (8 pins at SS, worst the input of the core clock's root buffer at 220 ps) are
-open. Own checks: scan shift, four-state, Vt mix, SLVT and utilization (53.1%) pass; the clock trees fail (core
-541.4 ps and 172.9 ps at SS, fabric 315.4 ps and 147.4 ps). `runs/signoff.csv` is R26's.
+Run R26 (runs/r26_one_invocation.rst; two invocations at `93360c1`) ended `SIGNOFF FAIL` with routing (13 router
+violations), LVS (two shorts), slack (hold −0.8 ps at FF on one endpoint) and electrical (the core clock's root at
+220 ps) open.
 
 Run R25 (runs/r25_clean_clone.rst; a clean clone in three steps at three commits) ended `SIGNOFF OPEN` with DRC, LVS, routing,
 slack, clocks and electrical open (hold −58.1 ps at FF on 851 endpoints).
@@ -72,18 +69,18 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | routed and extracted, before the ECO (R26): core setup +44.9 ps, fabric +223.7 ps; hold core −0.8 ps on 1 endpoint, fabric +8.8 ps (R25: setup −4.0 ps on 1, hold at FF −58.1 ps on 851); the ECO stage's reroute of 108 delay cells collapsed, and the block is signed off without them | ECO stage report, run R26; sign-off run R25 | open until signed off |
-| Utilization | 52% (the own check allows ± 2 points) | 53.4% on R23's final database (outline 1.245 to 1, 163,651 placed cells against the specification's corrected routed size of about 160,000), with 11,390 hold buffers at the trees and 3,981 hold cells before routing; the check passes on it since `a9d2ffb` (it had failed on the plan's 50,000 cells); 63.6% in the old outline (R15) | `make check-utilization`, runs R23, R15 | met on R23, not yet signed off |
+| Timing after the clock trees | setup met at SS, hold at FF | met: the release run's timing passes at every corner in both modes on its own extraction (R27); the flow's extraction read setup +45.1 ps and hold +6.3 ps on the core clock, so the ECO stage added no cell (R26: hold −0.8 ps on 1) | release run R27 | met |
+| Utilization | 52% (the own check allows ± 2 points) | 53.9% on R27's final database (outline 1.245 to 1, 167,284 placed cells), with 7,747 delay cells before routing (R26: 53.1%) | `make check-utilization`, run R27 | met |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
-| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, runs R23, R15 | met |
-| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R23's routed and extracted block, with the constraints' derates: core 550.5 ps and 196.0 ps at SS, 404.2 ps and 171.3 ps at FF; fabric 363.6 ps and 165.9 ps at SS, 266.1 ps and 144.5 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R23), `make clock-probe` (R22) | open after three attempts |
-| Global routing | no overflow | no overflow in the 52% outline, 30.59% of the M2 to M7 resources with the hold cells (R23); 27% to 36% in the old outline (R14 to R18) | runs R23, R14 to R18 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 13 router violations after eight passes in 75 minutes (R26; R25: 14 in 63); DRC one V1.S.2 marker in the deck's sample (R25); LVS one short (R25; R15: 1,147); IR drop passes (R25) | runs R26, R25, R15 | open |
+| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R27 | met |
+| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R27's released block, extracted, with the constraints' derates: core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS, 196.2 ps and 101.8 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R27), `make clock-probe` (R22) | open after three attempts |
+| Global routing | no overflow | no overflow in any of R27's six routes, 30.72% of the M2 to M7 resources at the last | run R27 | met |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 6 router violations after eight passes and three closing passes in 88 minutes (R27; R26: 13); DRC passes (3 of 3 items); LVS 6 of 7 items, the two M3 shorts against power via stacks; grid and power pass | release run R27 | open |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (R26): 22 checks pass; DRC and clocks pass their items, failed on stale pending rows (removed); routing, LVS, slack and electrical open, each on the pending list | `make signoff`, run R26 | open |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `make signoff`, run R15 | met |
-| Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `make signoff`, run R15 | met |
-| SLVT cells | none | none in R23's final database (RVT 13,860.5 um², LVT 32,009.6 um², fillers included) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R23 | met |
-| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, runs R23, R15 | met |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | release run R27 | met |
+| Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | release run R27 | met |
+| SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
+| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, run R27 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 886 s from a clean clone of `2359875` with an empty `HOME`, beside run R26's global-routing stage (one thread busy) | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
@@ -139,6 +136,25 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - The reference model checks PTERM streams for decodability, not for predictable termination.
 - Mutant survivors that a test could still reach, and one believed equivalent without proof, are listed in
   `tb/README.rst`.
+
+## Release 1.0
+
+Release 1.0 is the block that run R27 built with the flow of commit `99eba9f` from the frozen RTL (`2c9a6fa`), and
+its release run is `signoff run --release` on that build (runs/r27_release.rst). The block is not signed off: the
+release bars fail every open item.
+
+- Verdict: the release run had not ended when this was written; the items it had judged are below.
+- Closed in the release run: function (design, bench, coverage, mutants, gate-level simulation, equivalence, RTL,
+  structure, crossings), placement, macros, grid, power, DRC, parasitics, corners, and timing at every corner in
+  both modes (setup and hold met).
+- Open: LVS (two M3 shorts against power via stacks), electrical (35 signal pins over 0.15 ns of slew at SS), the
+  router's 6 violations, and the own clock-tree check (insertion and skew over their caps at SS, skew at FF), each
+  with its row in `signoff/pending`.
+- Hand-off views: as listed below, built by `make signoff` or `make views` from a clean checkout; the integration
+  notes (doc/integration.rst) give the clock insertion of the release run.
+- Reproduction: `make signoff` and then `make release` on a clean clone of the release commit rebuild the block and
+  both runs; a second build of the release commit has not been made, so equal figures within the record tolerance
+  are not shown.
 
 ## Hand-off views
 
