@@ -22,7 +22,9 @@ the ECO stage's read, hold at FF. R22 was a set of clock-tree probes on R21's st
 no row. R24 was an ECO on R23's routed database with the scripts of ``a9d2ffb``, stopped by the router; it has a record
 but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, ``98a530f``; its record says how),
 its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run ended
-``SIGNOFF OPEN`` and wrote ``signoff.csv``. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
+``SIGNOFF OPEN`` and wrote ``signoff.csv``. R27 is a clean clone of ``99eba9f``, one ``make signoff`` to the sign-off
+step and the release run on its build; its figures are those of the ECO stage's read of the extracted routed block
+(no ECO was needed), hold at FF. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
 ECO stage's collapsed reroute and started again at the same commit with ``FLOW_FILL_SOURCE=detail_route`` (its
 record says how), its figures those of the ECO stage's read of the extracted routed block before the ECO, hold at
 FF. R15 took R14's global-routing database on
@@ -59,6 +61,7 @@ R21   detailed routing, extracted  +10.9      0              −51.1      0     
 R23   ECO stage, extracted         −46.2      −113.4         −15.1      0          10     53.4%   22,115
 R25   ECO stage, extracted         −4.0       −4.0           −48.6      0          14     53.2%   21,996
 R26   ECO stage, extracted         +44.9      0              −0.8       0          13     53.1%   21,981
+R27   release run, extracted       +45.1      0              +6.3       0          6      53.9%   22,220
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -91,4 +94,6 @@ Record     Run                                    Decided
 ``r23``    hold cells before routing, ECO stage   hold −15.1 ps on 47; the ECO cannot yet route its cells
 ``r24``    ECO reroute of the changed nets only   280 cells route, 774 collapse; the ECO stage routes up to 400
 ``r25``    clean clone with the closure fixes     setup −4.0 ps; hold broken by the clock cut after the delay cells
+``r26``    one make signoff, cut before repairs   setup +44.9 ps, hold −0.8 ps on 1; the ECO reroute collapses
+``r27``    release 1.0 run                        timing met, no ECO needed; 6 router violations; not signed off
 ========== ====================================== ==============================================================
