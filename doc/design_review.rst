@@ -249,7 +249,8 @@ README.
        to 15 ps (7,747 delay cells): hold met by 6.3 ps on the flow's extraction of the routed block, so the ECO
        stage added nothing. The collapse is traced, by a read of the router's source, to the ECO's single-step
        first pass asking for rip-up of every net, which the router's own schedule would turn into its incremental
-       mode on a routed block; the ECO now asks for the incremental mode, which no run has yet exercised.
+       mode on a routed block; the ECO now asks for the incremental mode, which a probe on R27's routed block ran to 30% of its first pass
+       with 5 violations (R26 in mode 1: 919,752 at 30%) before it was stopped.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,

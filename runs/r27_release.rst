@@ -144,8 +144,14 @@ The ECO's detailed routing runs the router in single steps, and its first step a
 into its incremental mode for the first three passes, which routes only the nets without wires and treats the rest
 as fixed; the single-step interface takes the mode as given. So the ECO's first pass ripped up and rerouted every
 net of each worker of the routed block from the ECO's new guides, which is where R24 and R26 reached about 920,000
-violations. This was read in the router's source; it explains both collapses but is not yet shown by a run. The
-ECO's first step should ask for the incremental mode (3).
+violations. This was read in the router's source. The ECO's first step now asks for the incremental mode (3)
+(``b7bbd20``).
+
+A probe at two threads on R27's routed block, beside the release run, destroyed the wires of the four nets with
+router violations and ran the ECO's schedule with the incremental first pass. At 30% of that pass it had 5
+violations (R26's pass in mode 1: 919,752 at 30%). It was stopped there, 32 minutes into the pass, since its 23 GB
+left the release run too little memory; it shows that the incremental mode does not collapse on this block that
+far, and it did not reach the end of its pass, so whether the reroute removes the six violations is not known.
 
 Fill, final database and views
 ==============================
