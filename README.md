@@ -89,28 +89,34 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 ### Known weaknesses
 
-- Detailed routing leaves 13 violations after its eight passes (run R26; R25: 14, R23: 10): four M3 spacings and
-  two M3 shorts of signal wires against the M3 landings of power via stacks (M2 rail to M5 strap), and M2
-  end-of-line spacing and keep-outs at two places; the last passes do not change them, and no fix has been tried.
+- Detailed routing leaves 6 violations after its eight passes and three closing passes (run R27; R26: 13, R23: 10):
+  two M3 shorts and one M3 spacing of signal wires against the M3 landings of power via stacks (M2 rail to M5
+  strap), and three M2 end-of-line keep-outs at one flop pin. The closing passes took seconds each and each removed
+  violations; more of them, or a reroute of the violations' nets by the ECO stage, have not been run to the end.
   The shorts are what LVS counts.
 - DRC's V1 corner-to-corner rule (V1.S.2, two markers in R23's sample of 114 windows) is not in the technology LEF,
   so the router cannot avoid it; the deck samples windows, so other draws may find more or none.
-- The ECO stage's reroute collapses in the router's first pass (no violation at 20% of the die, about 920,000 at
-  30%) with 108 delay cells on R26's routed block, as with 774 on R23's (run R24), while 280 on R23's routed with
-  624 violations; the cause is not found. R26 was therefore stopped in the ECO stage and finished with
-  `FLOW_FILL_SOURCE=detail_route` (fill from the routed block, without the ECO), and its hold after routing is what
-  the global-routing stage left. Above 400 cells, where the router stops, or above 50 violations, the stage keeps
-  the routed block itself, but only after the collapsed pass, which took 90 minutes in R24.
-- The cut of slow clock nets moves the slow net up the tree: each copy hangs on the driver's input net, so in run R26
-  the third round ended at the root (`clknet_0_core_clk` at 262.4 ps, three loads), whose copy then hangs on the
-  `core_clk` port net, which is not read again, and `fabric_clk`'s port net stood at 143.5 ps. A trunk net with two
-  to five loads is slow because of its wire and needs a repeater or a planned trunk in the clock-tree stage.
-- The global-routing stage took 107 minutes in run R26 against 37 in R25; about 80 of them were `repair_design`,
-  single-threaded inside the global router's incremental update. The cause of the difference is not isolated (the
-  probes were stopped before they ended).
+- The ECO stage's reroute collapsed in the router's first pass in runs R24 and R26 (about 920,000 violations at
+  30%). By a read of the router's source, its single-step first pass asked for rip-up of every net, which the
+  router's own schedule turns into its incremental mode on a routed block; the stage now asks for the incremental
+  mode, and a probe on R27's routed block reached 30% of that pass with 5 violations before it was stopped. No ECO
+  stage has routed its cells to the end with it. R27 needed no ECO cell; the stage runs under a 45-minute limit and
+  keeps the routed block at the limit.
+- The cut of slow clock nets moves the slow net up the tree: each copy hangs on the driver's input net, so in run
+  R27 the third round ended at the root (`clknet_0_core_clk` at 243.5 ps), which is now cut with both buffers beside
+  the pin. A trunk net with two to five loads is slow because of its wire and needs a repeater or a planned trunk in
+  the clock-tree stage.
+- The release run finds 35 signal pins over 0.15 ns of slew at SS (worst 184.7 ps, the QN of a scan flop with three
+  loads in lane 3). The global-routing stage now repairs slew before its cut rounds, whose detailed placement and
+  full routes change nets after the repair; that is the probable cause, not yet shown. A second `repair_design`
+  after the rounds is the next step.
+- The global-routing stage took 75 minutes in run R27 (R26: 107, R25: 37). A stack sample of its `repair_design`
+  shows each new repeater's net routed again at once by the global router's incremental update, single-threaded,
+  so the stage's time follows the number of nets that its repairs change.
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
-- The integration notes' release figures are not yet measured, and no hand-off view of the 52% outline is recorded.
+- The integration notes' power and IR figures are still R15's and R25's estimates; the release run's figures are not
+  yet entered.
 - CI's flow steps run at twelve threads beside the sign-off function checks at eight, on fifteen cores.
 - Most hold buffers sit on scan inputs even with the chains ordered by clock arrival (12,205 in run R16), since a
   single clock-to-output delay does not cover the hold time, the 10 ps hold uncertainty and the repair margin.
