@@ -252,15 +252,20 @@ M8     east-west     1.6 um   10.8 um   M7 straps and M9
 M9     north-south   1.6 um   10.8 um   M8, and the chip grid above as block pins
 ====== ============= ======== ========= =============================================
 
-The figures from the workload are given in the following table. The SRAM models carry no power, so each SRAM is
-counted as 3 mW over its footprint, and both figures are estimates that rest on the typical-only SRAM model.
+The figures of the release run (run R27, ``signoff run --release``) are given in the following table. Power is the
+sign-off command's reading of the ``workload`` test's activity in the ``func`` mode at TT, with every pin
+annotated, at the clocks' sign-off periods; activity comes from a run without cell delays, so glitch power is left
+out. The SRAM models carry no usable power, so the specification's 3 mW for each SRAM is added over its footprint to
+what its Liberty states, and the run reads 50.2 mW for the nine macros; the power and both drop figures rest on the typical-only SRAM model and are estimates. The drop is
+static, with each rail fed at its 24 pin shapes on M9.
 
 =========================== ============ ======== ========================================================
 Figure                      Value        Run      Note
 =========================== ============ ======== ========================================================
-workload power at TT        75 mW        R15      estimate, old outline
-static IR drop on ``VDD``   1.1%         R15      estimate, old outline, limit 3% of the supply per rail
+workload power at TT        77.5 mW      R27      estimate; macros 50.2 mW, clock 10.0 mW, leakage 1.3 mW
+static IR drop on ``VDD``   1.12%        R27      estimate, 7.83 mV at the pass table SRAM, limit 3%
+static IR drop on ``VSS``   1.09%        R27      estimate, 7.61 mV at the pass table SRAM, limit 3%
 =========================== ============ ======== ========================================================
 
-Run R15 recorded the drop on ``VDD`` only. The drop of the chip grid above the block adds to the block's own, so the
+The drop of the chip grid above the block adds to the block's own, so the
 chip must keep its share within its own budget.

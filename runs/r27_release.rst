@@ -187,6 +187,36 @@ same clone and build folder, on the same database and views, as ``signoff run si
 invocation of ``make signoff`` up to the sign-off step and the release run beside it, and no run of this build
 wrote the record.
 
+Release run
+===========
+
+.. code-block:: text
+
+   signoff run signoff/rizhao_htx.toml -j 12 --release --out build/signoff/release      (5,568 s to its last check)
+   FAIL  lvs          6 of 7 items passed, 2323 s
+           fail shorts: VDD to g_lane[0].u_lane._5736_ to g_lane[3].u_lane._11606_
+   PASS  power        4 of 4 items passed, 2888 s        77.47 mW on the workload, func, TT
+   FAIL  electrical   17 of 19 items passed, 3170 s
+           fail slew/func/SS: 35 pins over; worst g_lane[3].u_lane._26071_/B2 0.1847 ns (at most 0.15)
+           fail slew/shift/SS: the same 35 pins
+   FAIL  slack        42 of 43 items passed, 3177 s
+           fail pending/*: nothing fails under the pending row rizhao_htx:slack: remove the row
+   PASS  ir           2 of 2 items passed, 4461 s        VDD 1.1189 %, VSS 1.0871 % (at most 3)
+   FAIL  routing      3 of 7 items passed, 5568 s        M2 end-of-line keep-outs 3, M3 spacing 1, M3 shorts 2
+   PASS  goals        3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL rizhao_htx (not signed off): 25 passed; failed: routing, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Timing passes at every corner in both modes: setup +45.1 ps at SS and hold +6.3 ps at FF on the sign-off's own
+extraction (func mode; hold at TT +14.3 ps, at SS +29.6 ps), so the slack row is removed from the pending list.
+DRC passes its three items on the deck's sample of 114 windows. The routing and LVS misses are the six router
+violations. The electrical misses are 35 signal pins at SS (TT and FF pass); the worst, two loads of one net driven
+by the QN of lane 3's ``above_sign[28]`` scan flop, whose third load is a scan input. The record check passes
+against R26's ``runs/signoff.csv``, so R27's figures lie within its tolerance of R26's. The release run took 93
+minutes; with it and the own checks (16 minutes) in the invocation, ``make signoff`` would have reached its
+verdict in about 6 hours 10 minutes.
+
 Own checks
 ==========
 

@@ -27,9 +27,10 @@ Synthesis to the end of detailed routing took 3 hours 58 minutes (global routing
 Detailed routing leaves 6 violations (R26: 13) after three new closing passes. With the hold margin at global
 routing raised to 15 ps, the flow's extraction of the routed block meets setup by 45.1 ps and hold by 6.3 ps, so the
 ECO stage adds nothing, and the release run's timing passes at every corner in both modes (R26: hold −0.8 ps on one
-endpoint). Open in the release run: LVS (the two M3 shorts against power via stacks that routing left), electrical
-(35 signal pins over 0.15 ns at SS, worst 184.7 ps; R26: 8, all at the core clock's root, which is now within) and
-the items below. Own checks: scan shift, four-state, Vt mix, SLVT and utilization (53.9%) pass; the clock trees
+endpoint). The release run ended `SIGNOFF FAIL` with 25 checks passing: routing (6 violations), LVS (the two M3
+shorts against power via stacks that routing left) and electrical (35 signal pins over 0.15 ns at SS, worst
+184.7 ps; R26: 8, all at the core clock's root, which is now within) are open, and slack failed only on its stale
+pending row (removed). The record check passes against R26's `runs/signoff.csv`. Own checks: scan shift, four-state, Vt mix, SLVT and utilization (53.9%) pass; the clock trees
 fail (core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS). The
 record `runs/signoff.csv` is still R26's, since no run of R27's build wrote it.
 
@@ -76,7 +77,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R27's released block, extracted, with the constraints' derates: core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS, 196.2 ps and 101.8 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R27), `make clock-probe` (R22) | open after three attempts |
 | Global routing | no overflow | no overflow in any of R27's six routes, 30.72% of the M2 to M7 resources at the last | run R27 | met |
 | Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 6 router violations after eight passes and three closing passes in 88 minutes (R27; R26: 13); DRC passes (3 of 3 items); LVS 6 of 7 items, the two M3 shorts against power via stacks; grid and power pass | release run R27 | open |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (R26): 22 checks pass; DRC and clocks pass their items, failed on stale pending rows (removed); routing, LVS, slack and electrical open, each on the pending list | `make signoff`, run R26 | open |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` under the release bars (R27): 25 checks pass; routing, LVS and electrical open, each on the pending list; slack failed only on its stale pending row (removed) | release run R27 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | release run R27 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | release run R27 | met |
 | SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
@@ -115,8 +116,6 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   so the stage's time follows the number of nets that its repairs change.
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
-- The integration notes' power and IR figures are still R15's and R25's estimates; the release run's figures are not
-  yet entered.
 - CI's flow steps run at twelve threads beside the sign-off function checks at eight, on fifteen cores.
 - Most hold buffers sit on scan inputs even with the chains ordered by clock arrival (12,205 in run R16), since a
   single clock-to-output delay does not cover the hold time, the 10 ps hold uncertainty and the repair margin.
@@ -149,10 +148,12 @@ Release 1.0 is the block that run R27 built with the flow of commit `99eba9f` fr
 its release run is `signoff run --release` on that build (runs/r27_release.rst). The block is not signed off: the
 release bars fail every open item.
 
-- Verdict: the release run had not ended when this was written; the items it had judged are below.
+- Verdict: `SIGNOFF FAIL` (release run R27): 25 checks pass; routing, LVS and electrical fail on open items, and
+  slack fails only because its pending row was still listed (timing passes at every corner; the row is removed).
 - Closed in the release run: function (design, bench, coverage, mutants, gate-level simulation, equivalence, RTL,
-  structure, crossings), placement, macros, grid, power, DRC, parasitics, corners, and timing at every corner in
-  both modes (setup and hold met).
+  structure, crossings), placement, macros, grid, power (77.5 mW at TT), IR drop (1.12% on VDD, 1.09% on VSS), DRC,
+  parasitics, corners, clocks, constraints, exceptions, goals (die 54,647 um²), the record (within tolerance of
+  R26's), and timing at every corner in both modes (setup +45.1 ps at SS, hold +6.3 ps at FF).
 - Open: LVS (two M3 shorts against power via stacks), electrical (35 signal pins over 0.15 ns of slew at SS), the
   router's 6 violations, and the own clock-tree check (insertion and skew over their caps at SS, skew at FF), each
   with its row in `signoff/pending`.
