@@ -80,12 +80,8 @@ if {$global_route_repair} {
 # The cut rounds come after the repair of slew and setup: in run R26, with the rounds first,
 # repair_design took about 80 of the stage's 107 minutes, single-threaded in the global router's
 # incremental update; in run R25 the same repair directly after the first route left the whole
-# stage at 37 minutes. Run R27, in this order, took 75 minutes with 7,747 delay cells; a stack
-# sample of its repair_design showed each new repeater's net routed again at once (the
-# resizer's wire parasitics call the global router's update of dirty routes, a FastRoute run
-# with its congestion history), so the stage's time follows the number of changed nets more
-# than the order. The cut changes clock nets only; the hold cells and the last setup pass below
-# are read after it.
+# stage at 37 minutes. The cut changes clock nets only; the hold cells and the last setup pass
+# below are read after it.
 # A copy of the driving buffer hangs on the driver's input net at the centre of its own loads, so
 # that net grows: in run R25 (one round) the input of clkbuf_1_0_0_fabric_clk_slew saw 175 ps at
 # TT. The nets are therefore read again after each route, for up to three rounds; the stage's
