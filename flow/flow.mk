@@ -174,7 +174,7 @@ $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup
 	$(call flow_stamp,$(FLOW_ECO_TIMEOUT))
 
 # FLOW_ECO_TIMEOUT bounds the stage; at the limit the routed block is kept (flow/scripts/eco_run.sh).
-FLOW_ECO_TIMEOUT ?= 2700
+FLOW_ECO_TIMEOUT ?= 3600
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call flow_run,eco,bash $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_BUILD) $(FLOW_ECO_TIMEOUT) $(FLOW_ROUTE) $(FLOW_SCRIPTS)/eco.tcl)
 

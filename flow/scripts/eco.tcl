@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco.tcl - hold repair on the extracted routed block, rerouting only the changed nets
+# eco.tcl - slew and hold repair on the extracted routed block and the router's residue,
+#           rerouting only the changed nets
 # ----------------------------------------------------------------------------
 
 set flow_corners {ss ff}
@@ -51,10 +52,60 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# ============================================================================
+# Slew and capacitance on extracted parasitics
+# ============================================================================
+
+# The global-routing stage repairs slew on its own parasitics before its clock cut rounds, its
+# hold cells and detailed routing, which all change signal nets after the repair: run R27's
+# extracted block had 35 signal pins over the 0.15 ns limit at SS (worst 184.7 ps, the QN of an
+# SDFHx1 flop with three loads). repair_design here reads the extracted parasitics of every net
+# it doesn't change (EST-0027: nets it changes get the wire load model until they are routed and
+# extracted again below), with the flow's margins. On R27's routed block it found 133 pins under
+# the margin, resized 51 cells and inserted 94 buffers in 42 s.
+tee -quiet -variable slew_log { report_check_types -max_slew -max_capacitance -violators }
+set slew_before [regexp -all -line {VIOLATED} $slew_log]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr repaired
+    }
+}
+puts "eco: $slew_before slew and capacitance misses on extracted parasitics; repair_design changed $repaired cells"
+
 set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell 1 eco_hold]
 foreach pattern $dont_use_place {
     set_dont_use [get_lib_cells $pattern]
 }
+
+# ============================================================================
+# The router's residue
+# ============================================================================
+
+# Signal nets in the violations that detailed routing left (run R27: 6, on three nets, against
+# power via stacks and at one flop pin) lose their wires and are routed again below with the
+# changed nets; power nets keep theirs.
+proc residue_nets {drc_report} {
+    set nets [dict create]
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            # The report writes names as the database holds them, brackets escaped.
+            if {$name in {VDD VSS}} continue
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} { stage_error "router report names net $name, which the block lacks" }
+            dict set nets $name $net
+        }
+    }
+    close $file
+    return $nets
+}
+set residue [residue_nets $build_dir/reports/detail_route.drc.rpt]
+puts "eco: [dict size $residue] signal nets in the router's residue: [dict keys $residue]"
 
 # ============================================================================
 # Fallback: the routed block as it is
@@ -87,8 +138,12 @@ proc keep_routed_block {reason} {
 # block as well.
 set eco_max_cells      400
 set eco_max_violations 50
-if {$added == 0} { keep_routed_block "no endpoint under $eco_hold_margin_ps ps" }
-if {$added > $eco_max_cells} { keep_routed_block "$added delay cells needed, more than $eco_max_cells" }
+if {$added + $repaired == 0 && [dict size $residue] == 0} {
+    keep_routed_block "no endpoint under $eco_hold_margin_ps ps, no slew miss and no router violation"
+}
+if {$added + $repaired > $eco_max_cells} {
+    keep_routed_block "$added delay cells and $repaired repaired cells, more than $eco_max_cells"
+}
 
 # ============================================================================
 # Legalisation and routing of the changed nets
@@ -125,11 +180,12 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
     }
 }
+set changed_nets [dict merge $changed_nets $residue]
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $added delay cells, $moved cells that were there before changed, [dict size $changed_nets] nets routed again"
+puts "eco: $added delay cells, $repaired repaired cells, $moved cells that were there before changed, [dict size $changed_nets] nets routed again"
 global_route -end_incremental -verbose
 global_connect
 
@@ -143,11 +199,19 @@ global_connect
 # rip-up of every net (1) into the incremental mode for its first three passes on a block that
 # has routing, but a single step takes the mode as given: with mode 1 the first pass rerouted every
 # net of each worker, and runs R24 and R26 reached about 920,000 violations at 30% of it.
+# The closing passes of detailed routing follow, twice: on run R27 each of them took seconds and
+# removed violations (13 to 12, 7 and 6).
 set eco_route_schedule {
     {7  0 3   8   0   8 0.95 3 1}
     {5 -5 3   8   8   8 0.95 0 1}
     {5 -2 4   8   8   8 0.95 0 1}
     {5 -3 6   8   8  16 0.95 0 0}
+    {7 -3 16  512  512 1024 0.99 2 0}
+    {5 -2 16   64   64  256 0.95 0 0}
+    {9 -5 16 1024 1024 2048 0.99 2 0}
+    {7 -3 16  512  512 1024 0.99 2 0}
+    {5 -2 16   64   64  256 0.95 0 0}
+    {9 -5 16 1024 1024 2048 0.99 2 0}
 }
 set failed [catch {
     detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr
@@ -178,6 +242,9 @@ stage_report eco
 set left [expr {[llength [hold_misses 0]] / 2}]
 set output [open $build_dir/reports/eco.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
+puts $output [format "%-16s %d" slew_misses_in $slew_before]
+puts $output [format "%-16s %d" repaired_cells $repaired]
+puts $output [format "%-16s %d" residue_nets [dict size $residue]]
 puts $output [format "%-16s %d" hold_cells $added]
 puts $output [format "%-16s %d" hold_misses $left]
 close $output
