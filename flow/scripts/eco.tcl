@@ -149,10 +149,13 @@ if {$added + $repaired > $eco_max_cells} {
 # Legalisation and routing of the changed nets
 # ============================================================================
 
-# Every cell that was there before is locked, so that only the new cells move.
+# Every cell that was there before with its master unchanged is locked, so that only the new and
+# the resized cells move (with resized cells locked too, the first try on run R27's block ended in
+# 23 overlaps, DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
