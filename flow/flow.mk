@@ -173,8 +173,10 @@ $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup
                               $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_SCRIPTS)/hold.tcl FORCE
 	$(call flow_stamp,$(FLOW_ECO_TIMEOUT))
 
-# FLOW_ECO_TIMEOUT bounds the stage; at the limit the routed block is kept (flow/scripts/eco_run.sh).
-FLOW_ECO_TIMEOUT ?= 3600
+# FLOW_ECO_TIMEOUT bounds the stage; at the limit, or when its router diverges, the routed block is
+# kept (flow/scripts/eco_run.sh). A changed block is routed again in full from its guides (run R27:
+# 88 minutes), so the limit is two and a half hours.
+FLOW_ECO_TIMEOUT ?= 9000
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call flow_run,eco,bash $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_BUILD) $(FLOW_ECO_TIMEOUT) $(FLOW_ROUTE) $(FLOW_SCRIPTS)/eco.tcl)
 

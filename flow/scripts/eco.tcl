@@ -196,19 +196,34 @@ global_connect
 # Detailed route
 # ============================================================================
 
-# A first pass over the die in the router's incremental rip-up mode (3), which routes only the nets
-# without wires and keeps every routed net as it is, then passes that rip up only the violations'
-# nets (the schedule's steps as in flow/scripts/detail_route.tcl). The router's own schedule turns
-# rip-up of every net (1) into the incremental mode for its first three passes on a block that
-# has routing, but a single step takes the mode as given: with mode 1 the first pass rerouted every
-# net of each worker, and runs R24 and R26 reached about 920,000 violations at 30% of it.
-# The closing passes of detailed routing follow, twice: on run R27 each of them took seconds and
+# Every signal and clock wire is removed after the changed nets have their guides, and the block
+# is routed again from the guides with the detailed-routing stage's schedule. A router session on
+# the routed block's wires collapsed each time cells had changed: mode 1 (every net of a worker
+# ripped up) in runs R24 and R26 reached about 920,000 violations in the first batch of workers,
+# and the incremental mode 3 reached 2,195,473 there with R27's 145 repaired cells (the same mode
+# with no cell changed, 4 nets' wires removed, had 5). From guides alone the first batch of the
+# detailed-routing stage reads about 12,000 (R27), as here. The schedule is that of
+# flow/scripts/detail_route.tcl, whose closing passes run twice: on R27 each took seconds and
 # removed violations (13 to 12, 7 and 6).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+}
+puts "eco: wires of $cleared nets removed; routing again from the guides"
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 set eco_route_schedule {
-    {7  0 3   8   0   8 0.95 3 1}
+    {7  0 3   8   0   8 0.95 1 1}
     {5 -5 3   8   8   8 0.95 0 1}
     {5 -2 4   8   8   8 0.95 0 1}
     {5 -3 6   8   8  16 0.95 0 0}
+    {7 -4 8  64  64  64 0.95 2 0}
+    {7 -5 8  32  64  32 0.95 0 0}
+    {9 -6 8 256 256 256 0.99 2 0}
+    {5 -2 8  32  32  32 0.95 0 0}
     {7 -3 16  512  512 1024 0.99 2 0}
     {5 -2 16   64   64  256 0.95 0 0}
     {9 -5 16 1024 1024 2048 0.99 2 0}
@@ -217,7 +232,8 @@ set eco_route_schedule {
     {9 -5 16 1024 1024 2048 0.99 2 0}
 }
 set failed [catch {
-    detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr
+    detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr \
+        -droute_end_iter [expr {[llength $eco_route_schedule] - 1}]
     foreach step $eco_route_schedule {
         drt::step_dr {*}$step
     }
