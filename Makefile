@@ -200,6 +200,8 @@ own-checks-test-quick: $(CHECK_SMALL)/small.odb $(CHECK_SMALL)/small.gds
 	$(call check_finds,CHECK_DB=$(CHECK_SMALL)/small.odb CHECK_CORNER=SS CHECK_SDC=tests/checks/small_block.sdc \
 	    CHECK_REPORT=$(CHECK_SMALL)/clock_tree.rpt $(CHECK_OPENROAD) scripts/checks/clock_tree.tcl,clock_tree_skewed)
 	$(call check_finds,CHECK_DB=$(CHECK_SMALL)/small.odb $(CHECK_OPENROAD) scripts/checks/utilization.tcl,utilization_small)
+	@bash tests/flow/eco_run_test.sh > $(CHECK_BUILD)/tests/eco_run.log 2>&1 || { cat $(CHECK_BUILD)/tests/eco_run.log; exit 1; }
+	@echo "eco_run_guard: $$(tail -n 1 $(CHECK_BUILD)/tests/eco_run.log)"
 
 # The four-state case synthesizes a changed copy of the RTL and takes about 15 minutes.
 own-checks-test: own-checks-test-quick
