@@ -204,7 +204,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: model tests, OpenJPEG check, case check, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the own checks' bad-input tests, and beside them the flow through global placement and legalization, `signoff run --early` and the floorplan check; ends with `N passed, N failed` |
+| `make test` | the test command of CI: model tests, OpenJPEG check, case check, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the own checks' bad-input tests and the ECO guard's test (`tests/flow/eco_run_test.sh`), and beside them the flow through global placement and legalization, `signoff run --early` and the floorplan check; ends with `N passed, N failed` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan flop swap, floorplan, power grid and timing-driven placement under `build/flow/` |
 | `make global-route` | scan stitching, clock trees with hold repair, and global routing after `make place` |
