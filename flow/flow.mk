@@ -217,7 +217,7 @@ FLOW_LEFS = $(shell tclsh <<< 'source $(FLOW_BUILD)/setup/cells.tcl; puts [join 
 FLOW_GDS  = $(shell tclsh <<< 'source $(FLOW_BUILD)/setup/cells.tcl; puts [join $$cell_gds ,]')
 FLOW_KIT  = $(shell tclsh <<< 'source $(FLOW_BUILD)/setup/cells.tcl; puts $$kit_dir')
 
-$(FLOW_FINAL).gds: $(FLOW_FINAL).def $(FLOW_SCRIPTS)/gds.py
+$(FLOW_FINAL).gds: $(FLOW_FINAL).odb $(FLOW_FINAL).def $(FLOW_SCRIPTS)/gds.py
 	@echo "gds: running, log $(FLOW_BUILD)/logs/gds.log"
 	@klayout -zz -r $(FLOW_SCRIPTS)/gds.py -rd def_file=$(FLOW_FINAL).def -rd top=rizhao_htx \
 	    -rd tech_file=$(FLOW_KIT)/KLayout/asap7.lyt -rd lefs=$(FLOW_LEFS) \
