@@ -250,7 +250,10 @@ README.
        stage added nothing. The collapse is traced, by a read of the router's source, to the ECO's single-step
        first pass asking for rip-up of every net, which the router's own schedule would turn into its incremental
        mode on a routed block; the ECO now asks for the incremental mode, which a probe on R27's routed block ran to 30% of its first pass
-       with 5 violations (R26 in mode 1: 919,752 at 30%) before it was stopped.
+       with 5 violations (R26 in mode 1: 919,752 at 30%) before it was stopped. Run R28 on R27's routed block with
+       145 changed cells (a slew repair): the incremental mode collapsed as well (2,195,473 violations in its first
+       batch of workers), so the stage now routes a changed block again in full from its guides (88 minutes, 6
+       violations, hold met at +5.9 ps) and stops a router that diverges (``tests/flow/eco_run_test.sh``).
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,

@@ -34,6 +34,15 @@ pending row (removed). The record check passes against R26's `runs/signoff.csv`.
 fail (core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS). The
 record `runs/signoff.csv` is still R26's, since no run of R27's build wrote it.
 
+Run R28 (runs/r28_eco_reroute.rst) resumed R27's build at the ECO stage (flow of `7b28616`): `repair_design` on
+the extracted routed block changed 145 cells, and the block was routed again in full from its guides (the router's
+incremental mode on the routed wires collapsed at 2,195,473 violations, and a guard in `flow/scripts/eco_run.sh`
+now stops such a run). Its release run ended `SIGNOFF FAIL`: the slew misses moved rather than went (40 pins at SS,
+worst 265.1 ps), routing again left 6 violations, setup fell to +13.9 ps, and drc and lvs read R27's stale GDS
+(a make rule fault, now fixed and not yet run). Release 1.0 stays R27's, and from `5393d4a` the ECO stage again
+leaves slew and the router's residue alone. The slew misses' cause, found in R28: nets routed much longer than
+estimated (extracted wire capacitance 2.4 to 3.7 times the placement estimate on eight of the worst).
+
 Run R26 (runs/r26_one_invocation.rst; two invocations at `93360c1`) ended `SIGNOFF FAIL` with routing (13 router
 violations), LVS (two shorts), slack (hold −0.8 ps at FF on one endpoint) and electrical (the core clock's root at
 220 ps) open.
