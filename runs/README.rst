@@ -62,7 +62,7 @@ R23   ECO stage, extracted         −46.2      −113.4         −15.1      0 
 R25   ECO stage, extracted         −4.0       −4.0           −48.6      0          14     53.2%   21,996
 R26   ECO stage, extracted         +44.9      0              −0.8       0          13     53.1%   21,981
 R27   release run, extracted       +45.1      0              +6.3       0          6      53.9%   22,220
-R28   release run, extracted       +13.9      0              +5.9       0          6      53.9%   22,227
+R28   release run, extracted       +13.9      0              +5.9       0          6      n/a     22,227
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
