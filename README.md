@@ -92,7 +92,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
 | Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, run R27 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 743 s from a clean clone of `bb65baa` with an empty `HOME`, on an idle machine | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 860 s from a clean clone of `4f3838e` with an empty `HOME` | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
