@@ -150,7 +150,7 @@ set eco_max_cells      400
 set eco_max_violations 50
 if {!$eco_reroute_residue} { set residue [dict create] }
 if {$added + $repaired == 0 && [dict size $residue] == 0} {
-    keep_routed_block "no endpoint under $eco_hold_margin_ps ps, no slew miss and no router violation"
+    keep_routed_block "no endpoint under $eco_hold_margin_ps ps; $slew_before slew and capacitance misses and the router's residue left as they are (repair and residue reroute off)"
 }
 if {$added + $repaired > $eco_max_cells} {
     keep_routed_block "$added delay cells and $repaired repaired cells, more than $eco_max_cells"
