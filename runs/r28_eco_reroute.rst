@@ -68,3 +68,13 @@ What it shows:
 
 Stage times: ECO 88 minutes (its detailed route is the stage's whole time), fill 233 s, final 254 s; the release
 run ended at 13:42 after 3 hours from the start of the ECO stage.
+
+Check of the fixes (R29)
+========================
+
+``make gds`` on the same build with the flow of ``4cf5c9b`` (slew repair and residue reroute off): the ECO stage kept
+the routed block (no hold endpoint under 2 ps; 396 s), fill and final ran again, and the final stage read R27's
+figures again (setup +45.1 ps on ``core_clk``, hold +29.6 ps and +31.7 ps on its placement estimate). The GDS was
+rebuilt after the final database (GDS at 15:27:07, after the final stage), so the make rule's fault is fixed. The
+stage's kept-block reason said that no slew miss and no router violation were there, which was wrong; it now names
+them (``flow/scripts/eco.tcl``, not yet run). No sign-off run was made of R29's build.
