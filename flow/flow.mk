@@ -165,17 +165,20 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route/inputs.sha
 
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
-# Hold repair on the extracted routed block (flow/scripts/eco.tcl): delay cells in front of the
-# endpoints that still miss, with only the changed nets routed again.
+# Hold and slew repair on the extracted routed block (flow/scripts/eco.tcl, slew_eco.tcl): delay
+# cells in front of the endpoints that still miss, stronger drivers of the slew misses, and the nets
+# around the router's residue, with only the changed nets routed again.
 FLOW_FILL_SOURCE := eco
 
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/setup/cells.tcl $(FLOW_COMMON) \
-                              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_SCRIPTS)/hold.tcl FORCE
+                              $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_SCRIPTS)/hold.tcl \
+                              $(FLOW_SCRIPTS)/slew_eco.tcl FORCE
 	$(call flow_stamp,$(FLOW_ECO_TIMEOUT))
 
 # FLOW_ECO_TIMEOUT bounds the stage; at the limit, or when its router diverges, the routed block is
-# kept (flow/scripts/eco_run.sh). A changed block is routed again in full from its guides (run R27:
-# 88 minutes), so the limit is two and a half hours.
+# kept (flow/scripts/eco_run.sh). The changed nets are routed in the router's incremental mode, whose
+# passes each visit the whole die (about 30 minutes a pass at eight threads on R27's block), so the
+# limit is two and a half hours.
 FLOW_ECO_TIMEOUT ?= 9000
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call flow_run,eco,bash $(FLOW_SCRIPTS)/eco_run.sh $(FLOW_BUILD) $(FLOW_ECO_TIMEOUT) $(FLOW_ROUTE) $(FLOW_SCRIPTS)/eco.tcl)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl - slew and hold repair on the extracted routed block and the router's residue,
-#           rerouting only the changed nets
+#           rerouting only the changed nets and those around the residue
 # ----------------------------------------------------------------------------
 
 set flow_corners {ss ff}
@@ -54,34 +54,31 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # ============================================================================
-# Slew and capacitance on extracted parasitics
+# Slew on extracted parasitics
 # ============================================================================
 
-# The global-routing stage repairs slew on its own parasitics before its clock cut rounds, its
-# hold cells and detailed routing, which all change signal nets after the repair: run R27's
-# extracted block had 35 signal pins over the 0.15 ns limit at SS (worst 184.7 ps, the QN of an
-# SDFHx1 flop with three loads). repair_design here reads the extracted parasitics of every net
-# it doesn't change (EST-0027: nets it changes get the wire load model until they are routed and
-# extracted again below), with the flow's margins. On R27's routed block it found 133 pins under
-# the margin, resized 51 cells and inserted 94 buffers in 42 s.
-# Run R28 did this on R27's block and routed it again in full (below): the misses moved rather than
-# went (40 pins at SS, worst 265.1 ps, against R27's 35 and 184.7 ps), and setup fell from +45.1 to
-# +13.9 ps. The repair is therefore off (eco_repair_slew 0) until a reroute of only the changed nets
-# works on this block; the misses are counted and reported.
-set eco_repair_slew 0
-tee -quiet -variable slew_log { report_check_types -max_slew -max_capacitance -violators }
-set slew_before [regexp -all -line {VIOLATED} $slew_log]
-if {$eco_repair_slew} {
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-}
-set repaired 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        incr repaired
-    }
-}
-puts "eco: $slew_before slew and capacitance misses on extracted parasitics; repair_design changed $repaired cells"
+# The global-routing stage repairs slew on its own parasitics, but the router then took some nets
+# 2 to 4 times their bounding box around lane 3's congestion: run R27's extracted block had 35
+# signal pins over the 0.15 ns limit at SS (worst 184.7 ps, an SDFHx1 flop's QN on a net routed
+# 67.6 um against 30.2 um of bounding box). repair_design here (run R28: 145 cells buffered and
+# moved, then a full reroute) moved the misses instead of removing them (40 pins, worst 265.1 ps).
+# The drivers are made stronger in place instead (flow/scripts/slew_eco.tcl), to a target of
+# eco_slew_margin percent under the SDC's limit on the extracted parasitics, and only the nets of
+# the cells that change their layout are routed again below. On R27's block the script took 34
+# drivers under 135 ps: 12 LVT twins, 19 stronger drives, 1 buffer, 2 left (read without routing).
+source flow/scripts/slew_eco.tcl
+set eco_slew_margin 10
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+set sdc_limit [slew_sdc_limit $sdc_file]
+set eco_slew_target [expr {$sdc_limit * (100 - $eco_slew_margin) / 100.0}]
+set slew_before [expr {[llength [slew_pins_over $sdc_limit $sdc_limit]] / 2}]
+lassign [slew_eco $eco_slew_target $sdc_limit $eco_slew_buffer eco_slew] slew_vt slew_resized slew_buffered slew_unchanged
+puts [join $::slew_eco_log \n]
+set slew_after [expr {[llength [slew_pins_over $sdc_limit $sdc_limit]] / 2}]
+set repaired [expr {[llength $slew_resized] + [llength $slew_buffered]}]
+puts "eco: $slew_before pins over $sdc_limit ps of slew on extracted parasitics; [llength $slew_vt] LVT twins,\
+      [llength $slew_resized] stronger drives, [llength $slew_buffered] buffers, [llength $slew_unchanged] drivers left;\
+      $slew_after pins over before routing"
 
 set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell 1 eco_hold]
 foreach pattern $dont_use_place {
@@ -92,30 +89,52 @@ foreach pattern $dont_use_place {
 # The router's residue
 # ============================================================================
 
-# Signal nets in the violations that detailed routing left (run R27: 6, on three nets, against
-# power via stacks and at one flop pin) lose their wires and are routed again below with the
-# changed nets; power nets keep theirs.
-proc residue_nets {drc_report} {
-    set nets [dict create]
+# The violations that detailed routing left sit where signal wires meet the M3 landings of power
+# via stacks or a flop's pin (run R27: 6, on three nets). The wires of every signal net whose
+# guides touch a window of eco_residue_halo um around a violation are removed, so that the router
+# can move the neighbours as well, and routed again below with the changed nets; power and clock
+# nets keep theirs. (R28 removed only the three nets named in the violations, on top of a full
+# reroute, and ended with 6 again.)
+proc residue_nets {drc_report halo_um} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $scale)}]
+    set boxes {}
     set file [open $drc_report]
     foreach line [split [read $file] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            # The report writes names as the database holds them, brackets escaped.
-            if {$name in {VDD VSS}} continue
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} { stage_error "router report names net $name, which the block lacks" }
-            dict set nets $name $net
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $scale) - $halo}] [expr {round($y0 * $scale) - $halo}] \
+                                [expr {round($x1 * $scale) + $halo}] [expr {round($y1 * $scale) + $halo}]]
+        } elseif {[regexp {^\s*bbox} $line]} {
+            stage_error "unparsed line in $drc_report: $line"
         }
     }
     close $file
+    set nets [dict create]
+    if {![llength $boxes]} { return $nets }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        if {[$net getWire] eq "NULL"} continue
+        set hit 0
+        foreach guide [$net getGuides] {
+            set r [$guide getBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$r xMax] >= $x0 && [$r xMin] <= $x1 && [$r yMax] >= $y0 && [$r yMin] <= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} { dict set nets [$net getName] $net }
+    }
     return $nets
 }
-# In run R28 the full reroute ended with 6 violations again, three at the same flop pin, so the
-# residue alone starts no reroute (eco_reroute_residue 0); it is listed.
-set eco_reroute_residue 0
-set residue [residue_nets $build_dir/reports/detail_route.drc.rpt]
-puts "eco: [dict size $residue] signal nets in the router's residue: [dict keys $residue]"
+set eco_reroute_residue 1
+set eco_residue_halo    0.3
+set residue [residue_nets $build_dir/reports/detail_route.drc.rpt $eco_residue_halo]
+puts "eco: [dict size $residue] signal nets within $eco_residue_halo um of the router's residue"
 
 # ============================================================================
 # Fallback: the routed block as it is
@@ -150,7 +169,17 @@ set eco_max_cells      400
 set eco_max_violations 50
 if {!$eco_reroute_residue} { set residue [dict create] }
 if {$added + $repaired == 0 && [dict size $residue] == 0} {
-    keep_routed_block "no endpoint under $eco_hold_margin_ps ps; $slew_before slew and capacitance misses and the router's residue left as they are (repair and residue reroute off)"
+    if {[llength $slew_vt]} {
+        # LVT twins alone change no wire.
+        write_db $build_dir/eco.odb
+        file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
+        set output [open $build_dir/reports/eco.rpt w]
+        puts $output "stage            eco"
+        puts $output "eco_routed       no (LVT twins only: [llength $slew_vt] cells)"
+        close $output
+        exit 0
+    }
+    keep_routed_block "no endpoint under $eco_hold_margin_ps ps, no slew miss and no router violation"
 }
 if {$added + $repaired > $eco_max_cells} {
     keep_routed_block "$added delay cells and $repaired repaired cells, more than $eco_max_cells"
@@ -185,7 +214,13 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        lassign [dict get $before $name] old_master old_location old_orient
+        set master [[$inst getMaster] getName]
+        if {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient]} {
+            if {$old_master eq $master} continue
+            # An LVT twin has the RVT cell's layout, so its nets keep their wires.
+            if {[regsub {_R$} $old_master {_L} twin] && $twin eq $master} continue
+        }
         incr moved
     }
     foreach iterm [$inst getITerms] {
@@ -207,40 +242,26 @@ global_connect
 # Detailed route
 # ============================================================================
 
-# Every signal and clock wire is removed after the changed nets have their guides, and the block
-# is routed again from the guides with the detailed-routing stage's schedule. A router session on
-# the routed block's wires collapsed each time cells had changed: mode 1 (every net of a worker
-# ripped up) in runs R24 and R26 reached about 920,000 violations in the first batch of workers,
-# and the incremental mode 3 reached 2,195,473 there with R27's 145 repaired cells (the same mode
-# with no cell changed, 4 nets' wires removed, had 5). From guides alone the first batch of the
-# detailed-routing stage reads about 12,000 (R27), as here. The schedule is that of
-# flow/scripts/detail_route.tcl, whose closing passes run twice: on R27 each took seconds and
-# removed violations (13 to 12, 7 and 6).
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr cleared
-}
-puts "eco: wires of $cleared nets removed; routing again from the guides"
+# Only the changed nets and the residue's are routed again, from their new guides, in the
+# router's incremental mode (3), and the passes after it rip up only around violations: every
+# other wire stays as detailed routing left it. Runs R24, R26 and R28 routed the block again in
+# mode 1 (every net of a worker) or in full, and the misses and violations moved with the new
+# routes (R28: 40 slew misses for 35, 6 violations again). The incremental mode reached 2,195,473
+# violations in its first batch once in run R28's first try, after repair_design had buffered and
+# moved 145 cells and legalisation had moved 51 more; with 94 nets' wires removed around R27's
+# residue and no cell changed it ended its first pass at 211, and the next pass reached 157 at a
+# fifth of the die (a probe of this stage's change, stopped there).
+# The divergence stop of flow/scripts/eco_run.sh guards it.
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+# Each pass of the router's session on the routed block visits every worker of the die: on R27's
+# block at eight threads, pin access took 10 minutes and the incremental pass 31 (26.6 GB), and the
+# first pass after it about 25. The schedule is therefore the incremental pass and three passes
+# around the violations, those of detailed routing's schedule and its closing passes.
 set eco_route_schedule {
-    {7  0 3   8   0   8 0.95 1 1}
-    {5 -5 3   8   8   8 0.95 0 1}
-    {5 -2 4   8   8   8 0.95 0 1}
-    {5 -3 6   8   8  16 0.95 0 0}
-    {7 -4 8  64  64  64 0.95 2 0}
-    {7 -5 8  32  64  32 0.95 0 0}
-    {9 -6 8 256 256 256 0.99 2 0}
-    {5 -2 8  32  32  32 0.95 0 0}
+    {7  0  3    8    0    8 0.95 3 1}
+    {5 -2  8   32   32   32 0.95 0 0}
     {7 -3 16  512  512 1024 0.99 2 0}
     {5 -2 16   64   64  256 0.95 0 0}
-    {9 -5 16 1024 1024 2048 0.99 2 0}
-    {7 -3 16  512  512 1024 0.99 2 0}
-    {5 -2 16   64   64  256 0.95 0 0}
-    {9 -5 16 1024 1024 2048 0.99 2 0}
 }
 set failed [catch {
     detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1 -single_step_dr \
@@ -273,6 +294,10 @@ set left [expr {[llength [hold_misses 0]] / 2}]
 set output [open $build_dir/reports/eco.rpt a]
 puts $output [format "%-16s %d" drc_violations $violations]
 puts $output [format "%-16s %d" slew_misses_in $slew_before]
+puts $output [format "%-16s %d" slew_lvt_twins [llength $slew_vt]]
+puts $output [format "%-16s %d" slew_resized [llength $slew_resized]]
+puts $output [format "%-16s %d" slew_buffers [llength $slew_buffered]]
+puts $output [format "%-16s %d" slew_left [llength $slew_unchanged]]
 puts $output [format "%-16s %d" repaired_cells $repaired]
 puts $output [format "%-16s %d" residue_nets [dict size $residue]]
 puts $output [format "%-16s %d" hold_cells $added]
