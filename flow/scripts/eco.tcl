@@ -226,6 +226,11 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        # Clock nets are left out of the reroute (flow/scripts/slew_eco.tcl); a hold cell or a
+        # slew change never moves a clock pin.
+        if {[$net getSigType] eq "CLOCK"} {
+            stage_error "a changed cell [$inst getName] is on clock net [$net getName]"
+        }
         dict set changed_nets [$net getName] $net
     }
 }

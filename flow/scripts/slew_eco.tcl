@@ -16,6 +16,11 @@
 #   3. failing both, a buffer on the nearest free span within twice that distance and four rows,
 #      driving all its loads. The driver's net keeps its extracted parasitics until it is routed again, so
 #      its reading here is pessimistic; the stage reads it again once extracted.
+# A flop is not resized: its clock pin would move, and its clock net would be routed again with
+# the changed nets. Every router session on R27's block in which cells had changed masters, flops
+# among them, collapsed at the same point (2.2 million violations at 30% of its first pass: run
+# R28's repair_design, run R30's 20 cells, and 14 cells resized in place without legalisation or
+# buffers), while one with 192 signal nets' wires removed and no clock net touched did not.
 # The first choice that brings every pin of the driven net under the target, and leaves each input
 # net of the cell no worse than the target or its own reading before, is kept. Only the nets of the
 # cells of kind 2 and 3 need routing again; those of kind 1 keep their wires.
@@ -212,8 +217,9 @@ proc slew_eco {target sdc_limit buffer_cell prefix} {
                 }
             }
         }
-        # 2. a stronger drive, at its place or the nearest free span
-        if {$done eq ""} {
+        # 2. a stronger drive, at its place or the nearest free span; not for flops, whose clock
+        #    pins would put their clock nets into the reroute (below)
+        if {$done eq "" && ![$old isSequential]} {
             foreach candidate [slew_stronger_masters $old] {
                 lassign $candidate width cname master
                 set spot [slew_free_spot $inst $width]
