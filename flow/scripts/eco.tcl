@@ -65,14 +65,20 @@ global_route -start_incremental
 # The drivers are made stronger in place instead (flow/scripts/slew_eco.tcl), to a target of
 # eco_slew_margin percent under the SDC's limit on the extracted parasitics, and only the nets of
 # the cells that change their layout are routed again below. On R27's block the script took 34
-# drivers under 135 ps: 12 LVT twins, 19 stronger drives, 1 buffer, 2 left (read without routing).
+# drivers under 135 ps: 12 LVT twins, 19 stronger drives, 1 buffer, 2 left (read without routing),
+# but the reroute of the changed cells collapsed (eco_slew_reroute below).
 source flow/scripts/slew_eco.tcl
 set eco_slew_margin 10
 set eco_slew_buffer BUFx4_ASAP7_75t_L
 set sdc_limit [slew_sdc_limit $sdc_file]
 set eco_slew_target [expr {$sdc_limit * (100 - $eco_slew_margin) / 100.0}]
 set slew_before [expr {[llength [slew_pins_over $sdc_limit $sdc_limit]] / 2}]
-lassign [slew_eco $eco_slew_target $sdc_limit $eco_slew_buffer eco_slew] slew_vt slew_resized slew_buffered slew_unchanged
+# Steps 2 and 3 change cells, and every router session on the routed block with changed cells has
+# collapsed (runs R28, R30 and R31, flow/scripts/slew_eco.tcl): eco_slew_reroute 0 takes the LVT
+# twins alone, which change no wire.
+set eco_slew_reroute 0
+lassign [slew_eco $eco_slew_target $sdc_limit $eco_slew_buffer eco_slew [expr {!$eco_slew_reroute}]] \
+    slew_vt slew_resized slew_buffered slew_unchanged
 puts [join $::slew_eco_log \n]
 set slew_after [expr {[llength [slew_pins_over $sdc_limit $sdc_limit]] / 2}]
 set repaired [expr {[llength $slew_resized] + [llength $slew_buffered]}]
@@ -131,7 +137,10 @@ proc residue_nets {drc_report halo_um} {
     }
     return $nets
 }
-set eco_reroute_residue 1
+# The residue reroute runs only with eco_reroute_residue 1: with no cell changed it does not
+# collapse, but on R27's block each pass took 25 to 31 minutes at eight threads and the probe's
+# second pass still read 157 violations at a fifth of the die, against the 6 it set out to clear.
+set eco_reroute_residue 0
 set eco_residue_halo    0.3
 set residue [residue_nets $build_dir/reports/detail_route.drc.rpt $eco_residue_halo]
 puts "eco: [dict size $residue] signal nets within $eco_residue_halo um of the router's residue"
@@ -176,7 +185,11 @@ if {$added + $repaired == 0 && [dict size $residue] == 0} {
         set output [open $build_dir/reports/eco.rpt w]
         puts $output "stage            eco"
         puts $output "eco_routed       no (LVT twins only: [llength $slew_vt] cells)"
+        puts $output [format "%-16s %d" slew_misses_in $slew_before]
+        puts $output [format "%-16s %d" slew_lvt_twins [llength $slew_vt]]
+        puts $output [format "%-16s %d" slew_misses_out $slew_after]
         close $output
+        puts "eco: LVT twins only ([llength $slew_vt] cells); $slew_after pins over $sdc_limit ps on extracted parasitics"
         exit 0
     }
     keep_routed_block "no endpoint under $eco_hold_margin_ps ps, no slew miss and no router violation"

@@ -17,10 +17,12 @@
 #      driving all its loads. The driver's net keeps its extracted parasitics until it is routed again, so
 #      its reading here is pessimistic; the stage reads it again once extracted.
 # A flop is not resized: its clock pin would move, and its clock net would be routed again with
-# the changed nets. Every router session on R27's block in which cells had changed masters, flops
-# among them, collapsed at the same point (2.2 million violations at 30% of its first pass: run
-# R28's repair_design, run R30's 20 cells, and 14 cells resized in place without legalisation or
-# buffers), while one with 192 signal nets' wires removed and no clock net touched did not.
+# the changed nets. Every router session on R27's block in which cells had changed masters
+# collapsed at the same point (about 2.2 million violations at 30% of its first pass: run R28's
+# repair_design, run R30's 20 cells, 14 cells resized in place without legalisation or buffers,
+# and run R31's 20 cells with no flop resized and no clock net rerouted), while one with 192
+# signal nets' wires removed and no cell changed did not. The ECO stage therefore takes step 1
+# alone (twins_only) until a reroute of changed cells works on this block.
 # The first choice that brings every pin of the driven net under the target, and leaves each input
 # net of the cell no worse than the target or its own reading before, is kept. Only the nets of the
 # cells of kind 2 and 3 need routing again; those of kind 1 keep their wires.
@@ -181,7 +183,8 @@ proc slew_inputs_hold {inputs target} {
 }
 
 # Returns {vt resized buffered unchanged} as lists of instance names; sets ::slew_eco_log.
-proc slew_eco {target sdc_limit buffer_cell prefix} {
+# twins_only 1 takes step 1 alone, which needs no routing.
+proc slew_eco {target sdc_limit buffer_cell prefix {twins_only 0}} {
     global slew_spans eco_slew_search
     set block [ord::get_db_block]
     slew_index_rows
@@ -219,7 +222,7 @@ proc slew_eco {target sdc_limit buffer_cell prefix} {
         }
         # 2. a stronger drive, at its place or the nearest free span; not for flops, whose clock
         #    pins would put their clock nets into the reroute (below)
-        if {$done eq "" && ![$old isSequential]} {
+        if {$done eq "" && !$twins_only && ![$old isSequential]} {
             foreach candidate [slew_stronger_masters $old] {
                 lassign $candidate width cname master
                 set spot [slew_free_spot $inst $width]
@@ -244,7 +247,7 @@ proc slew_eco {target sdc_limit buffer_cell prefix} {
             }
         }
         # 3. a buffer beside the driver for all its loads
-        if {$done eq ""} {
+        if {$done eq "" && !$twins_only} {
             set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
             set master [[ord::get_db] findMaster $buffer_cell]
             set probe [odb::dbInst_create $block $master ${prefix}_probe]
