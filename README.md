@@ -34,6 +34,17 @@ pending row (removed). The record check passes against R26's `runs/signoff.csv`.
 fail (core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS). The
 record `runs/signoff.csv` is still R26's, since no run of R27's build wrote it.
 
+Runs R30 to R32 (runs/r30_eco_slew_in_place.rst) resumed R27's build at the ECO stage with a new slew repair on the
+extracted routed block (`flow/scripts/slew_eco.tcl`): each driver of a pin over 135 ps takes its LVT twin, else a
+stronger drive of its own function on a free span nearby, else a buffer, and only the changed nets are routed again
+in the router's incremental mode. Read without routing it took R27's 35 pins over 0.15 ns at SS to 4. Every router
+session with changed cells collapsed at 30% of its first pass (about 2.2 million violations; R30 with 20 cells, R31
+with no flop resized and no clock net rerouted, and a probe of 14 cells resized in place), while a probe with 192
+nets' wires removed and no cell changed did not; the cause inside the router was not found. The stage now takes only
+the LVT twins (`0ae6f50`, run R32, no wire changes): 12 cells, and sign-off's electrical check on R32's final
+database (`signoff run --only parasitics,electrical,slack`) counts 32 pins over 0.15 ns at SS (R27: 35), worst
+184.7 ps, so electrical stays open. drc, lvs and routing were not run on R32's GDS; its routed wires are R27's.
+
 Run R28 (runs/r28_eco_reroute.rst) resumed R27's build at the ECO stage (flow of `7b28616`): `repair_design` on
 the extracted routed block changed 145 cells, and the block was routed again in full from its guides (the router's
 incremental mode on the routed wires collapsed at 2,195,473 violations, and a guard in `flow/scripts/eco_run.sh`
