@@ -254,6 +254,13 @@ README.
        145 changed cells (a slew repair): the incremental mode collapsed as well (2,195,473 violations in its first
        batch of workers), so the stage now routes a changed block again in full from its guides (88 minutes, 6
        violations, hold met at +5.9 ps) and stops a router that diverges (``tests/flow/eco_run_test.sh``).
+       Runs R30 and R31 on the same block (runs/r30_eco_slew_in_place.rst): 20 changed cells each (R31 with no flop
+       resized and no clock net rerouted) collapsed at 30% of the incremental pass (2,197,370 and 2,197,701), as did
+       a probe of 14 cells resized in place without legalisation; a probe with 192 nets' wires removed and no cell
+       changed did not (211 violations after its first pass, 31 minutes at eight threads). Any changed cell
+       collapses the router's session on this routed block; the cause inside the router is not found, so the ECO
+       stage changes no cell that needs routing (run R32: LVT twins only) and the finding stays open for hold and
+       slew repair after routing.
    * - L5
      - The own clock-tree check and the flow's latency report disagreed on the fabric skew (47 against 87 ps, R07).
        The flow's stages load SS and FF together, so its report takes the earliest sink at FF and the latest at SS,

@@ -24,7 +24,10 @@ but no row. R25 is a clean clone run in three steps (``6d1f8e4``, ``019d171``, `
 its figures those of the ECO stage's read of the extracted routed block, hold at FF; its sign-off run ended
 ``SIGNOFF OPEN`` and wrote ``signoff.csv``. R27 is a clean clone of ``99eba9f``, one ``make signoff`` to the sign-off
 step and the release run on its build; its figures are those of the ECO stage's read of the extracted routed block
-(no ECO was needed), hold at FF. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
+(no ECO was needed), hold at FF. R30 to R32 resumed R27's build at the ECO stage with the flows of ``c651911``,
+``f45ec7c`` and ``0ae6f50``; R30 and R31 kept R27's routed block after the router collapsed, and R32 changed only
+cells' threshold flavour, so their figures are R27's (the ECO stage's read), and R32's slew count is that of
+``signoff run --only parasitics,electrical,slack`` on its final database. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
 ECO stage's collapsed reroute and started again at the same commit with ``FLOW_FILL_SOURCE=detail_route`` (its
 record says how), its figures those of the ECO stage's read of the extracted routed block before the ECO, hold at
 FF. R15 took R14's global-routing database on
@@ -63,6 +66,9 @@ R25   ECO stage, extracted         −4.0       −4.0           −48.6      0 
 R26   ECO stage, extracted         +44.9      0              −0.8       0          13     53.1%   21,981
 R27   release run, extracted       +45.1      0              +6.3       0          6      53.9%   22,220
 R28   release run, extracted       +13.9      0              +5.9       0          6      n/a     22,227
+R30   ECO kept (router collapsed)  +45.1      0              +6.3       0          6      n/a     22,220
+R31   ECO kept (router collapsed)  +45.1      0              +6.3       0          6      n/a     22,220
+R32   LVT twins, signoff partial   +45.1      0              +6.3       0          6      n/a     22,220
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -97,4 +103,6 @@ Record     Run                                    Decided
 ``r25``    clean clone with the closure fixes     setup −4.0 ps; hold broken by the clock cut after the delay cells
 ``r26``    one make signoff, cut before repairs   setup +44.9 ps, hold −0.8 ps on 1; the ECO reroute collapses
 ``r27``    release 1.0 run                        timing met, no ECO needed; 6 router violations; not signed off
+``r28``    ECO slew repair, full reroute          misses moved (40 pins, 265.1 ps); setup +13.9 ps; stale GDS
+``r30``    ECO slew repair in place, R31, R32     any changed cell collapses the router; LVT twins: 32 pins
 ========== ====================================== ==============================================================

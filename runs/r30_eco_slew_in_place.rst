@@ -103,3 +103,34 @@ The clock nets are not the cause: any change of cells collapses the router's ses
 same point, and no session without changed cells has collapsed. What the router meets at 30% of its first pass was
 not found. From ``0ae6f50`` the ECO stage takes only the LVT twins of the drivers (step 1, no wire changes), and the
 residue reroute is off (each pass 25 to 31 minutes, no sign of reaching the 6 it set out to clear).
+
+LVT twins only (R32)
+====================
+
+Same build, flow of ``0ae6f50``, ``make views`` at twelve threads, then
+``signoff run signoff/rizhao_htx.toml -j 10 --only parasitics,electrical,slack`` on the final database:
+
+.. code-block:: text
+
+   eco: 35 pins over 150 ps of slew on extracted parasitics; 12 LVT twins, 0 stronger drives, 0 buffers,
+        22 drivers left; 32 pins over before routing
+   eco: LVT twins only (12 cells); 32 pins over 150 ps on extracted parasitics
+   run time 428.37 s and peak memory 7683080 kB
+
+   OPEN  electrical   17 of 19 items passed, 1974 s
+         fail slew/func/SS: 32 pins over; worst g_lane[3].u_lane._26071_/B2 0.1847 ns (at most 0.15)
+         fail slew/shift/SS: 32 pins over; worst g_lane[3].u_lane._26071_/B2 0.1847 ns (at most 0.15)
+   PASS  parasitics   3 of 3 items passed, 1987 s
+   PASS  slack        42 of 42 items passed, 1988 s
+   figures: period_ns=1.111 setup_slack_ns=0.045146 hold_slack_ns=0.006297
+   SIGNOFF PARTIAL rizhao_htx (not signed off): 2 passed; open: electrical; not run: (the other checks)
+
+The stage's extraction and sign-off's agree (32 pins, TT and FF pass). Slack is unchanged from R27 (setup
++45.1 ps, hold +6.3 ps). The LVT twins take one miss driver (``place31497``, a BUFx2) and 11 drivers under the
+limit further from it. drc, lvs, routing and the other checks were not run on R32's build; its routed wires are
+R27's, so its router violations are R27's 6.
+
+What limits electrical now: 22 of the 34 drivers over 135 ps are already LVT and need a stronger drive or a buffer,
+which changes cells, and on this routed block every router session with a changed cell has collapsed. The next
+step is the cause upstream: the global router's detours around lane 3 (the nets above, 2 to 4 times their bounding
+box), with a repair at global routing that reads the final global routes, before detailed routing.
