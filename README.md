@@ -103,7 +103,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
 | Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, run R27 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 860 s from a clean clone of `4f3838e` with an empty `HOME` | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 956 s from a clean clone of `7bd0adf` with an empty `HOME` | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
@@ -129,8 +129,11 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   the clock-tree stage.
 - The release run finds 35 signal pins over 0.15 ns of slew at SS (worst 184.7 ps, the QN of a scan flop with three
   loads in lane 3). The global-routing stage now repairs slew before its cut rounds, whose detailed placement and
-  full routes change nets after the repair; that is the probable cause, not yet shown. A second `repair_design`
-  after the rounds is the next step.
+  full routes change nets after the repair; that was the first guess. R28 and R30 showed more: the worst nets are
+  routed 2 to 4 times their bounding box around lane 3's congestion, and their global routes already take the
+  detours, so a repair at global routing that reads the final global routes is the next step. After routing, the
+  router collapses whenever a cell changes (R28, R30, R31), so the ECO stage can fix only what an LVT twin fixes
+  (R32: 32 pins left).
 - The global-routing stage took 75 minutes in run R27 (R26: 107, R25: 37). A stack sample of its `repair_design`
   shows each new repeater's net routed again at once by the global router's incremental update, single-threaded,
   so the stage's time follows the number of nets that its repairs change.
