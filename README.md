@@ -50,7 +50,7 @@ the extracted routed block changed 145 cells, and the block was routed again in 
 incremental mode on the routed wires collapsed at 2,195,473 violations, and a guard in `flow/scripts/eco_run.sh`
 now stops such a run). Its release run ended `SIGNOFF FAIL`: the slew misses moved rather than went (40 pins at SS,
 worst 265.1 ps), routing again left 6 violations, setup fell to +13.9 ps, and drc and lvs read R27's stale GDS
-(a make rule fault, fixed; run R29 on the same build rebuilt the GDS after the final stage). Release 1.0 stays R27's, and from `5393d4a` the ECO stage again
+(a make rule fault, fixed; run R29 on the same build rebuilt the GDS after the final stage). Release 1.0 stays R27's, and from `5393d4a` (until `0ae6f50`, which adds LVT twins) the ECO stage
 leaves slew and the router's residue alone. The slew misses' cause, found in R28: nets routed much longer than
 estimated (extracted wire capacitance 2.4 to 3.7 times the placement estimate on eight of the worst).
 
