@@ -46,6 +46,7 @@ unit:
 	bash tests/unit/ports/run.sh
 	$(PYTHON) tests/unit/encoder/run_bench.py --quick
 	bash tests/unit/lane/run.sh
+	bash tests/unit/packer/run.sh
 
 # ============================================================================
 # Sign-off runs, each in its own folder

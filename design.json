@@ -78,8 +78,8 @@
       "+test=workload",
       "+test=directed +then=vlc_rows",
       "+test=reject +short_over",
-      "+test=zeropass",
-      "+test=large",
+      "+test=zeropass +set=order +then=zeropass",
+      "+test=large +then=packer",
       "+test=reload",
       "+test=backpressure",
       "+test=core_reset_input",

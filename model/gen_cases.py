@@ -1559,6 +1559,67 @@ def vlc_rows_set(reached):
     return case_set
 
 
+def order_set():
+    """Record order: error and empty packets between small blocks, each record at its first boundary.
+
+    With the source at one beat per cycle and the sink always ready, small blocks keep the encoder
+    busy, so an error record has to take a record boundary between their records.
+    """
+    draw = Draw(SEED, 10)
+    case_set = CaseSet("order", "error and empty records between small blocks, in packet order")
+    entry = ("LL", 3)
+    case_set.config([config_packet(0, [entry] * 64)], "configuration: all 64 entries Mb 3, LL")
+    tags = iter(range(0x0100, 0x0200))
+
+    def small():
+        values = np.zeros((32, 32), dtype=int)
+        values[draw.integer(0, 31), draw.integer(0, 31)] = draw.choice((-3, -2, 2, 3))
+        block = make_block(next(tags), draw.integer(0, 63), values, 0, passes=1,
+                           label="32x32 LL, one sample, K 2, one pass", entry=entry)
+        case_set.block(block)
+
+    for _ in range(10):
+        small()
+    bypass = Block(next(tags), 0, 32, 32, BYPASS, 1, [10, 10, 10], bytes(draw.bytes(30)), "")
+    case_set.raw(block_packet(bypass), "0x02 BYPASS, n 3, lengths 10, 10, 10")
+    for _ in range(10):
+        small()
+    case_set.block(empty_block(next(tags), 5, 32, 32, 0, 1, label="empty, K 2"))
+    for _ in range(6):
+        small()
+    return case_set
+
+
+# A 14x11 block of subband 6 under entry byte 0x49 (Mb 9, LH), VCAUSAL, 23 passes: a cleanup line
+# that ends on a single-quad pair with 14 or more VLC bits, as its packet beats
+PACKER_BEATS = (
+    0x00080a0d010c0602, 0x0000000000000017, 0x000300080007000b, 0x000400040006000b,
+    0x000a0007000a000a, 0x0004000300030003, 0x0009000700040007, 0x0000000f00030006,
+    0x580c4a55179c2da4, 0x57ea06aeb485dd71, 0x28bbda7ac76a3088, 0xa8cdf15bc1d982d2,
+    0xa590639e4c50392a, 0x654b2cb55d64a610, 0xf19bf705501303e6, 0x65ae6303505dadb1,
+    0x52bf5f4522142f26, 0xb05feead0f43b289, 0xa3bca7973729a860, 0xa20648b11d13b429,
+    0x5d324d8e53dae403, 0x6f327019f5d8f76f, 0x22afd1d0db6c9fde, 0x5bc3780f43c47002,
+    0xfd339af39fe24ff9, 0x9984f7c237f48da2, 0xab64eb1880b01826, 0x00000000004b9682,
+)
+
+
+def packer_set():
+    """Blocks whose cleanup lines end on a single-quad pair with a long VLC codeword."""
+    draw = Draw(SEED, 11)
+    case_set = CaseSet("packer", "VLC words emitted in the cycle of a long last-pair codeword")
+    entry = ("LH", 9)
+    case_set.config([config_packet(0, [entry] * 64)], "configuration: all 64 entries 0x49, Mb 9, LH")
+    case_set.raw(PACKER_BEATS, "14x11 LH, VCAUSAL, 23 passes, single-quad pair ends a line")
+    tags = iter(range(0x0110, 0x0200))
+    for width in (13, 14, 17, 21, 25, 29):
+        for height in (7, 11):
+            values = dense_values(draw, width, height, "LH", draw.integer(6, 9), 2.0)
+            block = make_block(next(tags), draw.integer(0, 63), values, VCAUSAL,
+                               label="%dx%d LH, VCAUSAL" % (width, height), entry=entry)
+            case_set.block(block)
+    return case_set
+
+
 # ----------------------------------------------------------------------------
 # Driver
 # ----------------------------------------------------------------------------
@@ -1573,7 +1634,12 @@ SETS = (
     ("traffic",     traffic_set),
     ("after_reset", after_reset_set),
     ("vlc_rows",    vlc_rows_set),
+    ("order",       order_set),
+    ("packer",      packer_set),
 )
+
+# Sets whose CxtVLC rows the vlc_rows set builds on
+ROW_SOURCES = ("workload", "directed", "reject", "zeropass", "large", "reload", "traffic", "after_reset")
 
 
 def make_set(name, reached=None):
@@ -1586,17 +1652,19 @@ def make_set(name, reached=None):
 
 
 def generate(folder, names, jobs):
-    """The vlc_rows set depends on the rows of every other set, so they are made first, written or not."""
+    """The vlc_rows set depends on the rows of the sets before it, so they are made first, written or not."""
     check_forced_encoder()
     os.makedirs(folder, exist_ok=True)
-    first = [name for name, _ in SETS if name != "vlc_rows" and (name in names or "vlc_rows" in names)]
+    first = [name for name, _ in SETS
+             if name != "vlc_rows" and (name in names or ("vlc_rows" in names and name in ROW_SOURCES))]
     if jobs > 1:
         with multiprocessing.Pool(jobs) as pool:
             results = pool.map(make_set, first, chunksize=1)
     else:
         results = [make_set(name) for name in first]
     if "vlc_rows" in names:
-        results.append(make_set("vlc_rows", set().union(*(rows for _, _, _, rows in results))))
+        results.append(make_set("vlc_rows", set().union(*(rows for name, _, _, rows in results
+                                                             if name in ROW_SOURCES))))
     results = sorted((result for result in results if result[0] in names), key=lambda result: names.index(result[0]))
     for name, files, counts, _ in results:
         target = os.path.join(folder, name)

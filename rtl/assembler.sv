@@ -90,6 +90,8 @@ module assembler #(
   logic [15:0]  byp_head_tag;
   logic [7:0]   byp_head_status;
   logic         bypass_start;
+  logic [2:0]   byp_ahead;
+  logic         byp_first;
 
   // Output queue
   logic [65:0]  out_entry   [2];
@@ -192,6 +194,23 @@ module assembler #(
     end
   end
 
+  // Bypass records that became ready before the pending encoder record: a record is ready from
+  // the cycle it stands in the ingest's bypass register. While no encoder record is pending, and
+  // in the cycle one is taken, every bypass record standing now counts, so an encoder record
+  // raised in the next cycle comes after them; one that becomes ready in the same cycle as the
+  // encoder record does not count, so the encoder record wins the tie.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      byp_ahead <= '0;
+    end else if (!rec_valid || rec_fire) begin
+      byp_ahead <= byp_count + 3'(byp_valid) - 3'(byp_pop);
+    end else if (byp_pop && (byp_ahead != 3'd0)) begin
+      byp_ahead <= byp_ahead - 3'd1;
+    end
+  end
+
+  assign byp_first = byp_ahead != 3'd0;
+
   assign byp_head_tag    = byp_entry[byp_read_ptr][15:0];
   assign byp_head_status = byp_entry[byp_read_ptr][23:16];
 
@@ -249,8 +268,9 @@ module assembler #(
   // Record control
   // ==========================================================================
 
-  assign rec_ready    = (state == A_IDLE) & can_push;
-  assign bypass_start = (state == A_IDLE) & can_push & (byp_count != 3'd0) & ~rec_valid;
+  // At a record boundary the record that became ready first is sent, an encoder record on a tie.
+  assign rec_ready    = (state == A_IDLE) & can_push & ~byp_first;
+  assign bypass_start = (state == A_IDLE) & can_push & (byp_count != 3'd0) & (~rec_valid | byp_first);
   assign ms_ready     = (state == A_MAGSGN) & can_push;
   assign end_ready    = (state == A_MAGSGN) & ~ms_valid;
 

@@ -197,10 +197,12 @@ module ht_bit_packer #(
     end
   end
 
-  // The writer serves every stream within a few cycles, so the accumulator
-  // never fills; this holds the sizes chosen for each stream to that.
+  // The writer serves every stream within a few cycles, so the accumulator never fills; this
+  // holds the sizes chosen for each stream to that. The bits kept are those of the accumulator
+  // and the input, less the word shifted out when one is emitted in the same cycle.
   no_overflow: assert property (
     @(posedge clk) disable iff (rst)
-      !in_valid || ({1'b0, count} + (COUNT_BITS + 1)'(in_count) <= (COUNT_BITS + 1)'(ACC_BITS)));
+      !in_valid || ({1'b0, count} + (COUNT_BITS + 1)'(in_count)
+                    - (emit_shift ? (COUNT_BITS + 1)'(chain_end) : '0) <= (COUNT_BITS + 1)'(ACC_BITS)));
 
 endmodule

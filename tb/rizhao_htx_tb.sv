@@ -671,6 +671,16 @@ module rizhao_htx_tb;
         return;
       end
       last_bypass = number;
+    end else begin
+      // a data record never leaves before the error or empty record of an earlier packet, which was
+      // ready before this record's packet began
+      for (int earlier = 0; earlier < number; earlier++) begin
+        if (record_length[earlier] == 2 && record_required[earlier] && !record_received[earlier]) begin
+          fail($sformatf("record 0x%04h left before record 0x%04h (status 0x%02h), whose packet ended before its packet began",
+                         record_tag[number], record_tag[earlier], expect_beats[record_start[earlier]][23:16]));
+          return;
+        end
+      end
     end
 
     // steady-state window, by the order in which records are received
