@@ -132,8 +132,8 @@ The SigProp pass codes plane *c* − 1. It scans stripes of four rows from the t
 columns from the left, each column top to bottom. A sample that is not significant after the cleanup pass is a member
 when any of these neighbours is significant: any of its eight neighbours by cleanup significance (without the next
 stripe's under VCAUSAL), or, by significance gained earlier in this pass, the sample above it in the stripe, the three
-samples of the previous column within the stripe, and, for the top row of a stripe, the three samples below-left,
-below and below-right of it in the stripe above.
+samples of the previous column within the stripe, and, for the top row of a stripe, the three samples above-left,
+above and above-right of it in the stripe above.
 
 For each group, every member sends one bit, bit *c* − 1 of \|\ *v*\ \|, in scan order, and a 1 makes the sample
 significant at once. Then each sample of the group that became significant sends its sign (1 negative), in scan order.

@@ -102,9 +102,11 @@ Clock           Corner Insertion  Port         Port         Port         Skew
 
 The earliest sink arrives at 381.4, 295.0 and 246.6 ps on ``core_clk`` and at 174.3, 133.6 and 110.9 ps on
 ``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 426.8, 332.3 and 279.8 ps on ``core_clk`` and 223.7,
-176.4 and 150.2 ps on ``fabric_clk``. The 214 fabric port registers (213 behind inputs, 69 ahead of outputs, some
-both) span 23.0 to 23.7 ps at each corner, so a chip budget built on their mean holds them within about 12 ps. On
-run R26's database the core clock read 541.4 ps and 114.7 ps at SS.
+176.4 and 150.2 ps on ``fabric_clk``. The block was signed off with the stream port budgets counted from this mean
+over all ``fabric_clk`` registers, so a chip budget for the stream ports is built on the same mean. The 214 fabric
+port registers (213 behind inputs, 69 ahead of outputs, some both) span 23.0 to 23.7 ps at each corner, and their
+mean lies 48.8, 42.0 and 37.4 ps later at SS, TT and FF. On run R26's database the core clock read 541.4 ps and
+114.7 ps at SS.
 
 Each figure is the arrival of the rising clock edge at a sink, late, with the derates of the constraints and the
 final SPEF, counted from the clock pin. Insertion is the latest arrival over all sinks, and skew is the latest less
@@ -144,12 +146,10 @@ outputs   ``s_axis_tready``, ``m_axis_tdata``,         670 ps   0 ps            
           ``m_axis_tuser``
 ========= ============================================ ======== ======== ===================== ======
 
-The DMA's outputs must arrive at most 830 ps after the mean clock arrival at the block's port registers. The block
-gives the packer its outputs at most 670 ps before the next edge, that is, within 996 ps of the edge. Out of the
-1,666 ps fabric cycle that leaves 836 ps for an input path inside the block (RIZHAO-HTX specification, section Timing
-budget). The constraints count both budgets from the mean clock arrival over the ``fabric_clk`` registers. The
-clock-latency report gives the mean over all sinks beside the mean at the port registers, so the two references can
-be compared.
+Both budgets count from the mean clock arrival over all ``fabric_clk`` registers, which section Clocks gives for each
+corner. The DMA's outputs must arrive at most 830 ps after it. The block gives the packer its outputs at most 670 ps
+before the next edge, that is, within 996 ps of the mean arrival. Out of the 1,666 ps fabric cycle that leaves 836 ps
+for an input path inside the block (RIZHAO-HTX specification, section Timing budget).
 
 Every stream port has a register behind it. The input port registers, in ``axis_rx``, sit at the west end of the
 central band behind their pins, and the output port registers, in ``axis_tx``, at the east end, so the ``fabric_clk``
@@ -166,14 +166,16 @@ Resets
 ======
 
 Both reset inputs are active low. Each is asserted asynchronously and released synchronously in each clock domain.
-Either reset discards every block in flight, clears the subband table and resets the datapath of both domains. The
-effect of each reset alone is given in the following table (RIZHAO-HTX interface specification, section Clocks and
-resets).
+Both must be asserted at power-up, since the port registers and framing trackers of ``axis_rx`` and ``axis_tx`` are
+reset by ``fabric_rst_n`` only. The clocks need not run while the resets are asserted. When they start after the
+release, the ports open within 15 ``fabric_clk`` edges of the first edge at which both clocks run. Either reset
+discards every block in flight, clears the subband table and resets the datapath of both domains. The effect of each
+reset alone is given in the following table (RIZHAO-HTX interface specification, section Clocks and resets).
 
 ==================================== ==================================== ====================================
 Event                                ``fabric_rst_n`` alone               ``core_rst_n`` alone
 ==================================== ==================================== ====================================
-``s_axis_tready``                    0 at once                            0 within 5 ``fabric_clk`` edges
+``s_axis_tready``                    0 at once                            0 after the 5th ``fabric_clk`` edge
 ``m_axis_tvalid``                    0 at once                            presented beat held until accepted
 open input packet                    forgotten                            rest dropped up to its tlast
 open output record                   forgotten                            closed by one abort beat
@@ -198,14 +200,17 @@ busy synchronizer, then ``ports_open``            ``fabric_clk``   3
 The latency is counted in ``fabric_clk`` edges from the rise of the later reset input, and the first edge after that
 rise is edge 1. With the clocks at their nominal frequencies, ``s_axis_tready`` is 0 at edges 1 to 9 and is 1 at edge
 15 at the latest. A beat presented in the first cycle after the release is therefore accepted at an edge from 10 to
-15. Both bounds hold for a release of either reset input alone and of both together. The fabric stages take 8 edges.
-Three ``core_clk`` edges span at least two core periods (2.22 ns), longer than one fabric period (1.67 ns), so each
-core stage lets at least one ``fabric_clk`` edge pass and the earliest transfer is at edge 10. The phase between the
-clocks adds at most two edges, and each of the four synchronizers can add one edge of its own clock, which puts the
-latest transfer at edge 15.
+15. The upper bound holds for a release of either reset input alone and of both together, and the lower bound for a
+reset asserted while the ports are open. After a reset asserted while the ports are still closed from an earlier one,
+a beat can be accepted from edge 7, and ``s_axis_tready`` can fall once before it stays 1. The fabric stages take 8
+edges. Three ``core_clk`` edges span at least two core periods (2.22 ns), longer than one fabric period (1.67 ns), so
+each core stage lets at least one ``fabric_clk`` edge pass and the earliest transfer is at edge 10. The phase between
+the clocks adds at most two edges, and each of the four synchronizers can add one edge of its own clock, which puts
+the latest transfer at edge 15.
 
 A core reset shorter than a fabric cycle is still seen by the fabric domain, since ``core_request`` holds it until
-the core sides of the FIFOs answer (RIZHAO-HTX specification, section Reset sequence). A core-only reset closes the
+``core_fifo_rst``, the reset of the FIFOs' core sides, answers (RIZHAO-HTX specification, section Reset sequence). A
+``core_fifo_rst`` still standing from an earlier reset also answers ``core_request``. A core-only reset closes the
 ports from ``fabric_clk`` registers, so the DMA and the block never disagree about a transfer. Beats accepted in the
 closing window belong to the discarded traffic. An output record that the core reset cuts after its header was
 presented ends with an abort beat, with ``tdata`` 0, ``m_axis_tlast`` 1 and ``m_axis_tuser`` 1, and the packer must

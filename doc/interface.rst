@@ -177,13 +177,17 @@ Clocks and resets
 =================
 
 Either reset input discards every block in flight, clears the subband table and resets the datapath of both clock
-domains. Each reset is asserted asynchronously and released synchronously in each domain. The effect of each reset
-alone is given in the following table.
+domains. Each reset is asserted asynchronously and released synchronously in each domain. Both reset inputs must be
+asserted at power-up, since the port registers and framing trackers of both streams are reset by ``fabric_rst_n``
+only. The clocks need not run while the resets are asserted. When they start after the release, the ports open within
+15 ``fabric_clk`` edges of the first edge at which both clocks run. Function holds at any ratio of the two clock
+frequencies with each clock at or below its nominal frequency, and the latencies given in this section hold at the
+nominal frequencies. The effect of each reset alone is given in the following table.
 
 ==================================== ==================================== ====================================
 Event                                ``fabric_rst_n`` alone               ``core_rst_n`` alone
 ==================================== ==================================== ====================================
-``s_axis_tready``                    0 at once                            0 within 5 ``fabric_clk`` edges
+``s_axis_tready``                    0 at once                            0 after the 5th ``fabric_clk`` edge
 ``m_axis_tvalid``                    0 at once                            presented beat held until accepted
 open input packet                    forgotten                            rest dropped up to its tlast
 open output record                   forgotten                            closed by one abort beat
@@ -195,12 +199,15 @@ ports open again                     after both domains leave reset       after 
 A ``fabric_rst_n`` assertion resets the stream partners as well, so both ports close at once, and whatever the
 partners present while ``fabric_rst_n`` is low is ignored. A ``core_rst_n``
 assertion is passed to the fabric domain through a synchronizer, and the ports are closed from ``fabric_clk``
-registers, so that the DMA and the block never disagree about a transfer. Beats that are accepted in the closing
-window belong to the discarded traffic. After the ports close, no beat is accepted and no new beat is presented until
-both domains are out of reset. On the output side no new beat is loaded after the fifth ``fabric_clk`` edge that
-follows the assertion of ``core_rst_n``. The beat presented then is held until it is accepted, and if its record is
-open the abort beat is the next beat. The ports then open again without any further action, and a beat presented in the
-first cycle after a reset ends is accepted as soon as ``s_axis_tready`` rises.
+registers, so that the DMA and the block never disagree about a transfer. An input beat can be accepted, and a new
+output beat other than the abort beat be loaded, at ``fabric_clk`` edges 1 to 5 after ``core_rst_n`` falls, and at
+none after. Beats that are accepted in that closing window belong to the discarded traffic. Records of the traffic
+before the reset, the error record of a packet that the reset cuts included, can still be presented up to the fifth
+edge. After the ports close, no input beat is accepted and no new beat other than the abort beat is presented until
+both domains are out of reset. The beat presented after the fifth edge is held until it is accepted. If its record is
+open, the abort beat follows as soon as that beat is accepted, or inside the closing window when no beat is held. The
+ports then open again without any further action, and a beat presented in the first cycle after a reset ends is
+accepted as soon as ``s_axis_tready`` rises.
 
 The abort beat has ``tdata`` 0, ``m_axis_tlast`` 1 and ``m_axis_tuser`` 1. It is sent only when a core reset cuts a
 record whose header has already been presented. A record that is cut in this way is incomplete and must be dropped
@@ -217,8 +224,11 @@ Reopening latency
 The ports open again at a latency that the reset sequence of the specification fixes. It is counted in
 ``fabric_clk`` edges from the rise of the later reset input, and the first edge after that rise is edge 1. With the
 clocks at their nominal frequencies, ``s_axis_tready`` is 0 at edges 1 to 9 and is 1 at edge 15 at the latest, so a
-beat presented in the first cycle after the release is accepted at an edge from 10 to 15. Both bounds hold for a
-release of either reset input alone and of both together.
+beat presented in the first cycle after the release is accepted at an edge from 10 to 15. The upper bound holds for
+a release of either reset input alone and of both together, and the lower bound for a reset asserted while the ports
+are open. After a reset asserted while the ports are still closed from an earlier one, a beat can be accepted from
+edge 7, and ``s_axis_tready`` can fall once before it stays 1. After a ``core_rst_n`` pulse shorter than five fabric
+cycles, the bound of edges 1 to 9 applies from the fifth edge after the assertion.
 
 The release passes through the stages of the following table, one after the other.
 

@@ -231,7 +231,8 @@ Reset                 Domain      Source and scope
                                   ``m_axis_tvalid`` at once.
 ``core_rst``          core        ``core_rst_n`` and ``fabric_rst_n`` through a reset synchronizer.
 ``core_request``      core        set by ``core_rst`` and held until ``core_fifo_rst`` answers, so that a core
-                                  reset shorter than a fabric cycle is still seen by the fabric domain.
+                                  reset shorter than a fabric cycle is still seen by the fabric domain. A
+                                  ``core_fifo_rst`` still standing from an earlier reset also answers it.
 ``fabric_dp_rst``     fabric      ``fabric_port_rst``, or the synchronized ``core_rst`` or ``core_request``.
                                   Closes both ports, clears the beats held in ``axis_rx``, resets the fabric
                                   sides of both FIFOs.
@@ -242,9 +243,9 @@ Reset                 Domain      Source and scope
                                   side of the output FIFO is also held in reset until the ports open.
 ===================== =========== ===========================================================================
 
-A core-only reset reaches the ports after at most five ``fabric_clk`` edges. Beats accepted in that window belong to
-the discarded traffic. The ports open again only once both domains are out of reset, so no port accepts a transfer
-while the logic behind it is in reset.
+A core-only reset closes the ports within the window given in the RIZHAO-HTX interface specification (section Clocks
+and resets), and beats accepted in that window belong to the discarded traffic. The ports open again only once both
+domains are out of reset, so no port accepts a transfer while the logic behind it is in reset.
 
 Clock gates are forced open while their domain is in reset, so that every gated flop sees the synchronous reset, and
 their test enable is driven by ``scan_en``. Each lane gates its decoder core, and the encoder gates its core while
@@ -276,8 +277,8 @@ the next stage 1, so no adder follows the shift. The encoder's MagSgn packer is 
 two-stage shifter, with each quad's bit offset formed one cycle ahead.
 
 The stream ports have 830 ps of input delay and 670 ps of output delay out of a 1,666 ps fabric cycle, counted from
-the mean clock arrival at the port registers. That leaves 836 ps for an input path and 996 ps for an output path,
-and every stream port has a register directly behind it. The south pins (resets and scan) are budgeted in the
+the mean clock arrival over all ``fabric_clk`` registers. That leaves 836 ps for an input path and 996 ps for an output
+path, and every stream port has a register directly behind it. The south pins (resets and scan) are budgeted in the
 constraints, each with its reason.
 
 Throughput
@@ -483,10 +484,10 @@ synchronizer's first stage.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``2c9a6fa``. The files under ``rtl/`` and ``design.json`` as they stand there differ
+The RTL was frozen at commit ``2c9a6fa``. The files under ``rtl/`` and ``design.json`` as they stand there differ
 from those of runs R08 to R11 (commit ``524df4c``) only by the unsigned byte numbers of the ingest's and the
 assembler's 8-byte rotates, which the sign-off gate-level simulation called for. From the freeze on, a change to the
 RTL needs a reason from a report, a review finding or a failing test. Its commit message states the reason, and the
-README lists the change. The standard-cell count (139,852 synthesized in run R14 against about 50,000, within the sign-off size
-bar of 150,000) is a known miss at the freeze, recorded in the sign-off pending list, and a change made for it cites
+README lists the change. The standard-cell count (139,852 synthesized in run R14 against about 50,000, within the
+sign-off size bar of 150,000) is a known miss, recorded in the sign-off pending list, and a change made for it cites
 that row.

@@ -139,7 +139,7 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   so the stage's time follows the number of nets that its repairs change.
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
-- CI's flow steps run at twelve threads beside the sign-off function checks at eight, on fifteen cores.
+- CI's flow steps run at four threads beside the sign-off function checks at eight, on fifteen cores.
 - Most hold buffers sit on scan inputs even with the chains ordered by clock arrival (12,205 in run R16), since a
   single clock-to-output delay does not cover the hold time, the 10 ps hold uncertainty and the repair margin.
 - The clock trees miss both targets after three attempts (runs R19, R20, R22). The nested gating of the encoder (108
