@@ -204,8 +204,13 @@ own-checks-test-quick: $(CHECK_SMALL)/small.odb $(CHECK_SMALL)/small.gds
 	@bash tests/flow/eco_run_test.sh > $(CHECK_BUILD)/tests/eco_run.log 2>&1 || { cat $(CHECK_BUILD)/tests/eco_run.log; exit 1; }
 	@echo "eco_run_guard: $$(tail -n 1 $(CHECK_BUILD)/tests/eco_run.log)"
 
-# The four-state case synthesizes a changed copy of the RTL and takes about 15 minutes.
+# The four-state cases synthesize a changed copy of the RTL, which takes about 15 minutes, and send
+# the configuration packets alone, which give no record.
 own-checks-test: own-checks-test-quick
 	$(call check_finds,$(PYTHON) scripts/checks/four_state.py \
 	    --netlist $$(bash tests/checks/four_state_mutant.sh $(CHECK_SMALL)/four_state_mutant) \
 	    --out $(CHECK_SMALL)/four_state_mutant,four_state_ungated_reset)
+	@mkdir -p $(CHECK_SMALL)/four_state_no_block
+	@head -n 6 tests/cases/directed/in.hex > $(CHECK_SMALL)/four_state_no_block/in.hex
+	$(call check_finds,$(PYTHON) scripts/checks/four_state.py --netlist $(CHECK_SYNTH) \
+	    --packet $(CHECK_SMALL)/four_state_no_block/in.hex --out $(CHECK_SMALL)/four_state_no_block,four_state_no_block)

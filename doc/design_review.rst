@@ -76,8 +76,9 @@ testbench (``tb/rizhao_htx_tb.sv``), to the unit benches under ``tests/unit/`` a
      - high
      - Clock gates are forced open while their domain is in reset, and their test enable is driven by ``scan_en``.
      - Reset runs of the testbench while lanes hold blocks. The four-state simulation from power-up
-       (``make check-four-state``, Icarus on the synthesized netlist), which finds no unknown control output after
-       reset and fails on a copy whose clock gates lack the reset term.
+       (``make check-four-state``, Icarus on the synthesized netlist), which sends the configuration packets and four
+       code-block packets through to their records, finds no unknown control output while they leave, and fails on a
+       copy whose clock gates lack the reset term and when no record comes out.
    * - R8
      - A core-only reset withdrew an output beat that the packer had not accepted, against AXI4-Stream.
      - medium

@@ -62,8 +62,9 @@ Synchronizers (``cdc_sync``), reset synchronizers (``reset_sync`` in ``reset_ctr
 the SRAMs (``sram_256x64``, ``sram_128x64``) sit behind wrappers. The counts measured at synthesis and at placement are
 recorded in ``runs/`` for each run, unit by unit.
 
-The planned size is corrected to the measured one. The lanes (about 25,300 cells each) and the encoder (22,474) hold
-far more state than the plan allowed for. A lane keeps its two maps, the boundary rows of every stripe and a queue of
+The block misses the required size of about 50,000 standard cells as placed, and the miss is listed in the sign-off
+pending list (``cell_count``). The lanes (about 25,300 cells each) and the encoder (22,474) hold far more state than
+the plan allowed for. A lane keeps its two maps, the boundary rows of every stripe and a queue of
 column jobs in flops, and the encoder's stripe buffers, map copy and refinement stores come to about 2,600 flops. ASAP7
 has no flop with an enable, so every held bit that is written through a multiplexer costs about three cells, which
 the per-word clock gates reduce but do not remove. Placement adds port, repair and scan-enable buffers, and the trees

@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--packet", default=PACKET)
+    parser.add_argument("--blocks", type=int, default=4, help="code-block packets sent after the configuration")
     parser.add_argument("--out", default="build/checks/four_state")
     arguments = parser.parse_args()
 
@@ -48,20 +49,24 @@ def main():
     if result.returncode != 0:
         summary("FAIL", f"could not run: iverilog failed, see {out_dir}/iverilog.log")
 
-    result = subprocess.run(["vvp", "-n", str(simulation), f"+packet={arguments.packet}"],
+    result = subprocess.run(["vvp", "-n", str(simulation), f"+packet={arguments.packet}",
+                             f"+blocks={arguments.blocks}"],
                             capture_output=True, text=True, timeout=RUN_SECONDS)
     (out_dir / "simulation.log").write_text(result.stdout + result.stderr)
     for line in result.stdout.splitlines():
         if line.startswith("UNKNOWN"):
             print(f"four_state: {line}")
-    match = re.search(r"^FOUR_STATE edges (\d+) unknown (\d+) beats (\d+) accepted (\d+) records (\d+)$",
+    match = re.search(r"^FOUR_STATE edges (\d+) unknown (\d+) beats (\d+) accepted (\d+) blocks (\d+) records (\d+)$",
                       result.stdout, re.M)
     if result.returncode != 0 or not match:
         summary("FAIL", f"could not run: no result line, see {out_dir}/simulation.log")
-    edges, unknown, beats, accepted, records = (int(value) for value in match.groups())
+    edges, unknown, beats, accepted, blocks, records = (int(value) for value in match.groups())
     figures = (f"{unknown} of {edges} sampled edges with an unknown control output, "
-               f"{accepted} of {beats} packet beats accepted, {records} records out")
-    summary("PASS" if unknown == 0 and accepted == beats and edges > 0 else "FAIL", figures)
+               f"{accepted} of {beats} packet beats accepted, {records} records out of {arguments.blocks} "
+               f"code-block packets wanted and {blocks} sent")
+    passed = (unknown == 0 and accepted == beats and edges > 0 and blocks == arguments.blocks
+              and records == blocks)
+    summary("PASS" if passed else "FAIL", figures)
 
 
 if __name__ == "__main__":

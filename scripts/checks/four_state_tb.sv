@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// four_state_tb.sv - power-up, reset and one packet in four states
+// four_state_tb.sv - power-up, reset and first records in four states
 // ----------------------------------------------------------------------------
 
 `timescale 1ps / 1ps
@@ -11,7 +11,7 @@ module four_state_tb;
   localparam int RESET_CYCLES   = 16;
   localparam int ACTED_CYCLES   = 8;
   localparam int IDLE_CYCLES    = 200;
-  localparam int DRAIN_CYCLES   = 3000;
+  localparam int DRAIN_CYCLES   = 6000;
   localparam int MAX_BEATS      = 4096;
 
   logic        core_clk = 1'b0;
@@ -77,7 +77,7 @@ module four_state_tb;
   end
 
   always @(posedge fabric_clk) begin
-    if (checking && m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1) begin
+    if (checking && m_axis_tvalid === 1'b1 && m_axis_tready && m_axis_tlast === 1'b1) begin
       records++;
     end
   end
@@ -90,23 +90,39 @@ module four_state_tb;
   string       packet_file;
   int          file;
   int          length;
+  int          blocks_wanted;
+  int          blocks;
+  bit          packet_start;
 
+  // The configuration packets and the first code-block packets of the file, each block giving one record
   initial begin
     if (!$value$plusargs("packet=%s", packet_file)) begin
       $display("FOUR_STATE ERROR no +packet file");
       $finish;
     end
+    if (!$value$plusargs("blocks=%d", blocks_wanted)) blocks_wanted = 4;
     file = $fopen(packet_file, "r");
-    length = 0;
-    while (file != 0 && length < MAX_BEATS && $fscanf(file, "%h", beats[length]) == 1 && !beats[length][64]) begin
+    if (file == 0) begin
+      $display("FOUR_STATE ERROR cannot open %s", packet_file);
+      $finish;
+    end
+    length       = 0;
+    blocks       = 0;
+    packet_start = 1'b1;
+    while (blocks < blocks_wanted && length < MAX_BEATS && $fscanf(file, "%h", beats[length]) == 1) begin
+      if (packet_start && beats[length][7:0] == 8'h02) blocks++;
+      packet_start = beats[length][64];
       length++;
     end
-    if (file == 0 || length == MAX_BEATS || !beats[length][64]) begin
+    while (!packet_start && length < MAX_BEATS && $fscanf(file, "%h", beats[length]) == 1) begin
+      packet_start = beats[length][64];
+      length++;
+    end
+    $fclose(file);
+    if (length == 0 || !packet_start) begin
       $display("FOUR_STATE ERROR no packet end in %s", packet_file);
       $finish;
     end
-    $fclose(file);
-    length++;
 
     // Resets stay unknown briefly at power-up, so that their assertion is an edge.
     #200;
@@ -137,9 +153,10 @@ module four_state_tb;
     s_axis_tlast  = 1'b0;
     s_axis_tdata  = '0;
 
-    repeat (DRAIN_CYCLES) @(posedge fabric_clk);
-    $display("FOUR_STATE edges %0d unknown %0d beats %0d accepted %0d records %0d",
-             edges, unknown, length, accepted, records);
+    for (int cycle = 0; cycle < DRAIN_CYCLES && records < blocks; cycle++) @(posedge fabric_clk);
+    repeat (IDLE_CYCLES) @(posedge fabric_clk);
+    $display("FOUR_STATE edges %0d unknown %0d beats %0d accepted %0d blocks %0d records %0d",
+             edges, unknown, length, accepted, blocks, records);
     $finish;
   end
 

@@ -71,8 +71,8 @@ three is depth: the deepest core sinks sit behind two gates about 230 um from th
 drives 108 nested gates and each lane gate 24 where the specification's budget assumes four, and at 30 to 45 ps per
 stage at SS no form comes below nine stages. `make clock-probe CLOCK_FORM=...` rebuilds each form.
 
-The planned cell count is corrected to the measured one in the specification's unit table, so the cell count and the
-withdrawn 40 s bench-time aim are no longer misses.
+The placed cell count misses the required 50,000 by more than three times (`cell_count` in `signoff/pending`); the
+utilization check judges it against that figure and fails on it. The 40 s bench-time aim is withdrawn.
 
 The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15's sign-off run.
@@ -87,11 +87,11 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` | met |
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
-| Standard cells | planned size corrected to the measured one (specification, section Units and cell budget) | 137,384 synthesized against the plan's 52,600 (run R19); about 160,000 routed with trees and hold buffers (R18); the sign-off size bar of 1.5 x 100,000 holds | run R19, R18 | corrected, no longer a miss |
+| Standard cells | about 50,000 as placed, plus nine SRAM macros | 167,284 placed (R27's final database; 137,384 synthesized, run R19), the lanes and the encoder holding far more state than planned, plus about 30,000 buffers from placement, scan and the clock trees; the sign-off size bar of 1.5 x 100,000 holds the synthesized netlist | `make check-utilization`, run R27 | missed (`cell_count` in `signoff/pending`) |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
 | Timing after the clock trees | setup met at SS, hold at FF | met: the release run's timing passes at every corner in both modes on its own extraction (R27); the flow's extraction read setup +45.1 ps and hold +6.3 ps on the core clock, so the ECO stage added no cell (R26: hold −0.8 ps on 1) | release run R27 | met |
-| Utilization | 52% (the own check allows ± 2 points) | 53.9% on R27's final database (outline 1.245 to 1, 167,284 placed cells), with 7,747 delay cells before routing (R26: 53.1%) | `make check-utilization`, run R27 | met |
+| Utilization | 52% (the own check allows ± 2 points) | 53.9% on R27's final database (outline 1.245 to 1), with 7,747 delay cells before routing (R26: 53.1%) | `make check-utilization`, run R27 | met |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R27 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R27's released block, extracted, with the constraints' derates: core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS, 196.2 ps and 101.8 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R27), `make clock-probe` (R22) | open after three attempts |
@@ -101,7 +101,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | release run R27 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | release run R27 | met |
 | SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
-| Four-state reset | no unknown control output after reset | none in 3,212 sampled edges | `make check-four-state`, run R27 | met |
+| Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on the synthesized netlist of the RTL at `3477a6a`; the check fails when no record comes out | `make check-four-state` | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 956 s from a clean clone of `7bd0adf` with an empty `HOME` | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
