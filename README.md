@@ -16,8 +16,20 @@ violations that detailed routing left.
 ## Status
 
 The block is not signed off. Release 1.0 is cut from run R27 (flow of commit `99eba9f`) under the release bars, on
-which open items fail (section Release 1.0). The RTL is frozen at commit `2c9a6fa` (specification, section RTL
-freeze).
+which open items fail (section Release 1.0). The RTL was frozen at commit `2c9a6fa` (specification, section RTL
+freeze) and has changed once since, at `3477a6a` (section RTL changes), so release 1.0's layout is of the RTL before
+that change. Run R33 lays out the changed RTL from an empty build folder with the flow of R27 to R32 unchanged; it
+was started on 2026-12-25 and has not finished, so every layout figure below is still R27's or R32's.
+
+### RTL changes since the freeze
+
+| Commit | Change | Reason |
+|---|---|---|
+| `3477a6a` | The assembler sends, at each record boundary, the record that became ready first (an encoder record on a tie): bypass records that stood in the ingest's bypass register or the bypass queue before the pending encoder record rose go first. | Error and empty records waited behind every later data record while the encoder had work (bench run `+test=zeropass +set=order +then=zeropass` fails on `2c9a6fa`: record 0x010b left before record 0x010a). |
+| `3477a6a` | The bit packer's `no_overflow` assertion bounds the bits kept after a word emitted in the same cycle. | It fired on legal blocks in the VLC packer (bench run `+test=large +then=packer` and `tests/unit/packer` fail on `2c9a6fa`); a real overflow with the grant withheld still fires it. |
+
+The function figures of the changed RTL come from `signoff run --only lock,design,bench,coverage,mutants` on the
+tree of `3477a6a`: 5 of 5 checks pass (bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2).
 
 Run R27 (runs/r27_release.rst) is one invocation of `make signoff` at twelve threads on a clean clone of `99eba9f`
 with an empty build folder, up to the sign-off step, and the release run (`signoff run --release`) on the same build.
