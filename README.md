@@ -115,7 +115,7 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 | SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
 | Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on the synthesized netlist of the RTL at `3477a6a`; the check fails when no record comes out | `make check-four-state` | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 956 s from a clean clone of `7bd0adf` with an empty `HOME` | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 777 s from a clean clone of `58ebea4` with an empty `HOME` | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
