@@ -18,8 +18,19 @@ violations that detailed routing left.
 The block is not signed off. Release 1.0 is cut from run R27 (flow of commit `99eba9f`) under the release bars, on
 which open items fail (section Release 1.0). The RTL was frozen at commit `2c9a6fa` (specification, section RTL
 freeze) and has changed once since, at `3477a6a` (section RTL changes), so release 1.0's layout is of the RTL before
-that change. Run R33 lays out the changed RTL from an empty build folder with the flow of R27 to R32 unchanged; it
-was started on 2026-12-25 and has not finished, so every layout figure below is still R27's or R32's.
+that change. Run R33 (runs/r33_changed_rtl.rst) laid out the changed RTL from an empty build folder with the flow of
+R27 to R32 unchanged (`0ae6f50`), and the target table's layout figures are R33's unless a row names another run.
+
+Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) had not reached its IR drop, routing and record checks when this status was written. Detailed routing
+left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
+power, grid, function, gate-level simulation and equivalence pass. Setup meets at every corner, but hold misses at
+TT and FF on 153 endpoints (worst −33.9 ps at FF): the stream input paths are budgeted from the register nearest
+the mean `fabric_clk` arrival, which on R33's tree sits behind the input FIFO's entry gates at 92.7 ps at FF while
+the port registers are clocked at about 188 ps, and seven `u_ingest.bb_in_data` endpoints that global routing's
+hold repair left for lack of setup slack miss by up to 16.6 ps. The ECO stage's 179 delay cells collapsed the
+router's incremental pass at 30% as in R28 to R31, so the routed block was kept, without the LVT twins, and
+electrical counts 46 slew pins over 0.15 ns at SS (worst 213.2 ps). Own checks: scan shift, four-state, Vt mix and
+SLVT pass; clock trees fail (core 530.5 ps and 208.8 ps at SS) and utilization fails on the cell count.
 
 ### RTL changes since the freeze
 
@@ -93,27 +104,27 @@ lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15'
 |---|---|---|---|---|
 | Lane throughput | at least 450 MQ symbols per lane per 1,000 cycles | 455.5 (1,821.9 over four lanes) | workload run, steady-state window | met |
 | Fill and drain of the workload | under 2% | 1.4% | workload run | met |
-| Top-level bench | every run passes | 12 of 12 | `signoff run --only bench` | met |
-| Bench run time | aim of 40 s withdrawn | 45 s for the 12 runs | same | no longer a target |
+| Top-level bench | every run passes | 12 of 12 (RTL of `3477a6a`) | `signoff run` of run R33 | met |
+| Bench run time | aim of 40 s withdrawn | 77 s for the 12 runs at 13 jobs beside the other checks (R33) | same | no longer a target |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` | met |
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
-| Standard cells | about 50,000 as placed, plus nine SRAM macros | 167,284 placed (R27's final database; 137,384 synthesized, run R19), the lanes and the encoder holding far more state than planned, plus about 30,000 buffers from placement, scan and the clock trees; the sign-off size bar of 1.5 x 100,000 holds the synthesized netlist | `make check-utilization`, run R27 | missed (`cell_count` in `signoff/pending`) |
+| Standard cells | about 50,000 as placed, plus nine SRAM macros | 167,153 placed (R33's final database; 139,806 synthesized), the lanes and the encoder holding far more state than planned, plus about 27,000 buffers and delay cells from placement, scan, the clock trees and hold repair; the sign-off size bar of 1.5 x 100,000 holds the synthesized netlist | `make check-utilization`, run R33 | missed (`cell_count` in `signoff/pending`) |
 | Core clock at SS | 900 MHz, within 5% (−56 ps) after placement | +76.0 ps placed in the 52% outline with the placer's late-round buffers kept, 145,227 cells (clean build R21) | run R21 | met at placement |
 | Fabric clock at SS | 600 MHz | +354.0 ps placed | run R14 | met |
-| Timing after the clock trees | setup met at SS, hold at FF | met: the release run's timing passes at every corner in both modes on its own extraction (R27); the flow's extraction read setup +45.1 ps and hold +6.3 ps on the core clock, so the ECO stage added no cell (R26: hold −0.8 ps on 1) | release run R27 | met |
-| Utilization | 52% (the own check allows ± 2 points) | 53.9% on R27's final database (outline 1.245 to 1), with 7,747 delay cells before routing (R26: 53.1%) | `make check-utilization`, run R27 | met |
+| Timing after the clock trees | setup met at SS, hold at FF | setup met at every corner; hold missed at TT (66 endpoints, −19.8 ps) and FF (153 endpoints, −33.9 ps) in both modes, on stream port paths and on the input FIFO's head to the ingest (R33; R27 met both) | `signoff run` of run R33 | open (`rizhao_htx:slack` in `signoff/pending`) |
+| Utilization | 52% (the own check allows ± 2 points) | 53.9% on R33's final database (outline 1.245 to 1), with 7,604 delay cells before routing | `make check-utilization`, run R33 | met (the check fails on the cell count) |
 | Outline | 1.25 to 1, die 52,500 to 56,900 um² | core 256.5 um by 205.2 um, die 260.82 um by 209.52 um (54,647 um²) | floorplan of run R19 | met |
-| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,820 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R27 | met |
-| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R27's released block, extracted, with the constraints' derates: core 484.6 ps and 158.2 ps at SS, 324.8 ps and 112.0 ps at FF; fabric 280.2 ps and 133.1 ps at SS, 196.2 ps and 101.8 ps at FF. Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R27), `make clock-probe` (R22) | open after three attempts |
-| Global routing | no overflow | no overflow in any of R27's six routes, 30.72% of the M2 to M7 resources at the last | run R27 | met |
+| Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,823 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R33 | met |
+| Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R33's routed block, extracted, with the constraints' derates: core 530.5 ps and 208.8 ps at SS, 326.9 ps and 119.7 ps at FF; fabric 275.4 ps and 137.2 ps at SS, 189.4 ps and 105.6 ps at FF (R27: core 484.6 ps and 158.2 ps at SS). Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R33), `make clock-probe` (R22) | open after three attempts |
+| Global routing | no overflow | no overflow in any of R33's routes, 30.68% of the M2 to M7 resources at the last | run R33 | met |
 | Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 6 router violations after eight passes and three closing passes in 88 minutes (R27; R26: 13); DRC passes (3 of 3 items); LVS 6 of 7 items, the two M3 shorts against power via stacks; grid and power pass | release run R27 | open |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` under the release bars (R27): 25 checks pass; routing, LVS and electrical open, each on the pending list; slack failed only on its stale pending row (removed) | release run R27 | open |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | release run R27 | met |
-| Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | release run R27 | met |
-| SLVT cells | none | none in R27's final database (RVT 13,646.6 um², LVT 32,223.4 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R27 | met |
-| Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on the synthesized netlist of the RTL at `3477a6a`; the check fails when no record comes out | `make check-four-state` | met |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `signoff run` of run R33 | met |
+| Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `signoff run` of run R33 | met |
+| SLVT cells | none | none in R33's final database (RVT 13,520.5 um², LVT 32,349.6 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R33 | met |
+| Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on R33's synthesized netlist (RTL of `3477a6a`); the check fails when no record comes out | `make check-four-state`, run R33 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
 | CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 777 s from a clean clone of `58ebea4` with an empty `HOME` | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
