@@ -6,12 +6,12 @@ round trip. Four decode lanes run the MQ and bit-plane decoders, and one shared 
 and MagRef passes. The block is built flat in ASAP7 on RVT and LVT cells only (no SLVT), with a 900 MHz core clock,
 a 600 MHz stream clock and nine SRAM macros.
 
-<img src="runs/r27_route.png" width="420" alt="routed rizhao_htx, run R27, router markers in red">
+<img src="runs/r33_route.png" width="420" alt="routed rizhao_htx, run R33, router marker in red">
 
-The picture shows the released block of run R27 in the 52% outline (the route image of `flow/scripts/route_image.py`
-on its final database, flow of commit `99eba9f`): the eight lane SRAMs along the north and south edges, the lanes'
-logic between them, the ingest, pass table SRAM, encoder and assembler in the central band, and in red the 6
-violations that detailed routing left.
+The picture shows the block of run R33 in the 52% outline (the route image of `flow/scripts/route_image.py` on its
+final database, RTL of `3477a6a`, flow of `0ae6f50`): the eight lane SRAMs along the north and south edges, the
+lanes' logic between them, the ingest, pass table SRAM, encoder and assembler in the central band, and in red the one
+violation that detailed routing left. Release 1.0's block of run R27 is in `runs/r27_route.png`.
 
 ## Status
 
@@ -97,8 +97,7 @@ stage at SS no form comes below nine stages. `make clock-probe CLOCK_FORM=...` r
 The placed cell count misses the required 50,000 by more than three times (`cell_count` in `signoff/pending`); the
 utilization check judges it against that figure and fails on it. The 40 s bench-time aim is withdrawn.
 
-The function figures come from the frozen RTL at commit `28bcfde` (`signoff run --only
-lock,design,bench,coverage,mutants` on a clean clone) and were met again in R15's sign-off run.
+The function figures come from the sign-off run of R33 (RTL of `3477a6a`).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
