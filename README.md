@@ -137,7 +137,8 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - When the ECO stage's reroute is stopped, the stage keeps the detailed router's database and with it drops the LVT
   twins of its slew step, which need no routing (R33: 11 twins lost, 46 slew pins at sign-off).
 - The final stage's own report reads SS alone, so its hold figure is not the FF one; in R33 it read +6.0 ps while
-  sign-off read −33.9 ps at FF. The ECO stage's read at SS and FF agreed with sign-off's FF hold.
+  sign-off read −33.9 ps at FF. The ECO stage's read at FF equalled sign-off's on the core clock (−16.6 ps) and read
+  the stream port paths 4.7 ps worse (−38.6 ps), since it picks the budget's reference register before extraction.
 - Detailed routing leaves 6 violations after its eight passes and three closing passes (run R27; R26: 13, R23: 10):
   two M3 shorts and one M3 spacing of signal wires against the M3 landings of power via stacks (M2 rail to M5
   strap), and three M2 end-of-line keep-outs at one flop pin. The closing passes took seconds each and each removed
