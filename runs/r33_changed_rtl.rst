@@ -86,6 +86,14 @@ Sign-off
            fail hold/func/TT: -0.019842 ns, m_axis_tready to u_axis_tx.out_valid; 66 of 52549 endpoints miss
            fail hold/func/FF: -0.033903 ns, m_axis_tready to u_axis_tx.out_valid; 153 of 52549 endpoints miss
            (the same in shift mode)
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.06714 ns (at most 0.05555), 3 of 30 port registers over
+   PASS  ir           VDD 1.12%, power 77.6 mW on the workload at TT, macros, sdc, constrained, goals
+   OPEN  routing      4 of 5 items passed
+           fail rules/Metal_Spacing/M3: 1, VSS and g_lane[1].u_lane._11679_ at 191.512 152.280 um
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rizhao_htx (not signed off): 23 passed; failed: lvs, slack, clocks; open: routing, electrical
+   rc=1 in 4557 s
 
 LVS is clean: the one router violation is a spacing, not a short, so the LVS row leaves the pending list. Setup
 meets at every corner. Hold misses at TT and FF in both modes, of two kinds:
@@ -100,7 +108,12 @@ meets at every corner. Hold misses at TT and FF in both modes, of two kinds:
   input FIFO's head gate at 212 ps, the capture on a 30-sink leaf of ``core_clk_regs`` at 283 ps, with 70 ps of
   data path; these were the endpoints that the global-routing stage left for lack of setup slack.
 
-A delay cell on each needs its nets routed again, which collapses on this block, so the misses stand. The electrical
+The core clock's port skew at SS (67.1 ps against 55.6 ps on 3 of 30 port registers, worst a stripe-map flop of lane
+1 at 472.5 ps against a mean of 405.3 ps) fails the clocks check, which R27 passed; the tree form is R27's, and its
+skew at SS rose from 158.2 to 208.8 ps. The sign-off run took 76 minutes at 13 jobs and wrote ``runs/signoff.csv``
+(16 figures, not compared, since a recording run does not compare).
+
+A delay cell on each hold miss needs its nets routed again, which collapses on this block, so the misses stand. The electrical
 misses are 46 signal pins at SS (R27: 35), without the LVT twins that the ECO stage dropped with its cells.
 
 Own checks
@@ -140,4 +153,4 @@ Core clock skew at SS           158.2 ps           208.8 ps
 Detailed routing                88 minutes         63 minutes
 =============================== ================== ==================
 
-Not finished when this record was written: the sign-off run's IR drop, routing and record checks. Not run in R33: the release run (``signoff run --release``), and a second build of the same commit.
+Not run in R33: the release run (``signoff run --release``), and a second build of the same commit.

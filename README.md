@@ -21,13 +21,15 @@ freeze) and has changed once since, at `3477a6a` (section RTL changes), so relea
 that change. Run R33 (runs/r33_changed_rtl.rst) laid out the changed RTL from an empty build folder with the flow of
 R27 to R32 unchanged (`0ae6f50`), and the target table's layout figures are R33's unless a row names another run.
 
-Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) had not reached its IR drop, routing and record checks when this status was written. Detailed routing
+Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
 power, grid, function, gate-level simulation and equivalence pass. Setup meets at every corner, but hold misses at
 TT and FF on 153 endpoints (worst −33.9 ps at FF): the stream input paths are budgeted from the register nearest
 the mean `fabric_clk` arrival, which on R33's tree sits behind the input FIFO's entry gates at 92.7 ps at FF while
 the port registers are clocked at about 188 ps, and seven `u_ingest.bb_in_data` endpoints that global routing's
-hold repair left for lack of setup slack miss by up to 16.6 ps. The ECO stage's 179 delay cells collapsed the
+hold repair left for lack of setup slack miss by up to 16.6 ps. The core clock's port skew at SS is 67.1 ps
+against 55.6 ps on 3 of its 30 port registers. IR drop (1.12%), power (77.6 mW at TT) and DRC pass.
+The ECO stage's 179 delay cells collapsed the
 router's incremental pass at 30% as in R28 to R31, so the routed block was kept, without the LVT twins, and
 electrical counts 46 slew pins over 0.15 ns at SS (worst 213.2 ps). Own checks: scan shift, four-state, Vt mix and
 SLVT pass; clock trees fail (core 530.5 ps and 208.8 ps at SS) and utilization fails on the cell count.
@@ -105,8 +107,8 @@ The function figures come from the sign-off run of R33 (RTL of `3477a6a`).
 | Fill and drain of the workload | under 2% | 1.4% | workload run | met |
 | Top-level bench | every run passes | 12 of 12 (RTL of `3477a6a`) | `signoff run` of run R33 | met |
 | Bench run time | aim of 40 s withdrawn | 77 s for the 12 runs at 13 jobs beside the other checks (R33) | same | no longer a target |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run` of run R33 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff run` of run R33 | met |
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
 | Standard cells | about 50,000 as placed, plus nine SRAM macros | 167,153 placed (R33's final database; 139,806 synthesized), the lanes and the encoder holding far more state than planned, plus about 27,000 buffers and delay cells from placement, scan, the clock trees and hold repair; the sign-off size bar of 1.5 x 100,000 holds the synthesized netlist | `make check-utilization`, run R33 | missed (`cell_count` in `signoff/pending`) |
@@ -118,8 +120,8 @@ The function figures come from the sign-off run of R33 (RTL of `3477a6a`).
 | Scan chains | 16, one on the fabric clock | 16 chains of 821 to 1,667 flops, 25,823 in all, each shifts through the routed netlist in 1,731 cycles | `make check-scan-shift`, run R33 | met |
 | Clock trees | insertion at most 350 ps, skew at most 80 ps | three attempts miss. Attempt 1 on R33's routed block, extracted, with the constraints' derates: core 530.5 ps and 208.8 ps at SS, 326.9 ps and 119.7 ps at FF; fabric 275.4 ps and 137.2 ps at SS, 189.4 ps and 105.6 ps at FF (R27: core 484.6 ps and 158.2 ps at SS). Attempts 2 and 3 before routing on R21's placement: 495.1 and 535.0 ps for the latest core sink against attempt 1's 487.1 ps | `make check-clock-tree` (R33), `make clock-probe` (R22) | open after three attempts |
 | Global routing | no overflow | no overflow in any of R33's routes, 30.68% of the M2 to M7 resources at the last | run R33 | met |
-| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 6 router violations after eight passes and three closing passes in 88 minutes (R27; R26: 13); DRC passes (3 of 3 items); LVS 6 of 7 items, the two M3 shorts against power via stacks; grid and power pass | release run R27 | open |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` under the release bars (R27): 25 checks pass; routing, LVS and electrical open, each on the pending list; slack failed only on its stale pending row (removed) | release run R27 | open |
+| Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 1 router violation (M3 spacing against VSS) after eight passes and three closing passes in 63 minutes (R33; R27: 6); DRC passes (3 of 3 items); LVS clean; IR drop 1.12%; grid and power pass | `signoff run` of run R33 | open (routing) |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (R33, plain run): 23 checks pass; slack (hold at TT and FF) and clocks (core port skew) fail, routing and electrical open, LVS failed on its stale pending row only; release 1.0's release run (R27) also `SIGNOFF FAIL` | `signoff run` of run R33 | open |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `signoff run` of run R33 | met |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `signoff run` of run R33 | met |
 | SLVT cells | none | none in R33's final database (RVT 13,520.5 um², LVT 32,349.6 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R33 | met |
