@@ -154,6 +154,16 @@ proc iterm_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# The early arrival (at the fast corner where SS and FF are loaded), and the mean of the two.
+proc iterm_arrival_early {iterm} {
+    set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    return [get_property $pin arrival_min_rise]
+}
+
+proc iterm_mid_arrival {iterm} {
+    return [expr {([iterm_arrival $iterm] + [iterm_arrival_early $iterm]) / 2.0}]
+}
+
 # The clock port that reaches an instance's input, through buffers, inverters and gates.
 proc clock_port_of {inst} {
     set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0] getNet]
@@ -521,4 +531,145 @@ proc move_root_buffers {ports} {
                       [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] $port]
         }
     }
+}
+
+# ============================================================================
+# Early branches raised
+# ============================================================================
+
+# The tree builder balances gated branches against its own estimate of their depth, and leaves
+# whole branches clocked long before the latest sinks. In run R33 the input FIFO entries behind
+# their entry gates were clocked 95 ps before the fabric_clk port registers at FF; the register
+# nearest the mean arrival, from which the port budgets count, was then an entry flop, so that the
+# stream inputs missed hold by up to 33.9 ps; and the input FIFO's read register, behind its head
+# gate, was clocked 71 ps before the ingest registers that it feeds (-16.6 ps of hold). Here each
+# clock's early branches are raised toward its latest sink: delay buffers go in front of the
+# highest clock input (of a buffer, a gate or a sink) below which some sink arrives more than
+# target_ps before the latest sink while every sink arrives at least one delay buffer's delay
+# before it, so the latest arrival does not grow. An arrival here is the mean of the late arrival
+# at SS and the early one at FF, on the parasitics in force, read again after each round: a branch
+# of cells (the entry gates and their buffers) speeds up more from SS to FF than a branch of long
+# wires (the port registers'). In run R33 the entries' mean arrival was 74.5 ps before that of the
+# other fabric_clk registers at SS and 61.1 ps at FF (extracted), where the clock-tree stage's
+# estimate had put every fabric_clk sink within 43 ps at SS.
+
+# {load kind next}: the clock inputs on a net, with the net behind a buffer, inverter or gate.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_clock_sink $iterm]} {
+            lappend loads [list $iterm sink NULL]
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend loads [list $iterm node [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            lappend loads [list $iterm node [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $loads
+}
+
+# Earliest and latest sink arrival behind each clock input, in the array named by span_name.
+proc clock_span {net arrival_name span_name} {
+    upvar #0 $arrival_name arrival
+    upvar #0 $span_name span
+    set low 1e9
+    set high -1e9
+    foreach load [clock_loads $net] {
+        lassign $load iterm kind next
+        if {$kind eq "sink"} {
+            set value $arrival($iterm)
+            set span($iterm) [list $value $value]
+        } elseif {$next ne "NULL"} {
+            set span($iterm) [clock_span $next $arrival_name $span_name]
+        } else {
+            continue
+        }
+        lassign $span($iterm) a b
+        if {$a < $low} { set low $a }
+        if {$b > $high} { set high $b }
+    }
+    return [list $low $high]
+}
+
+# Clock inputs that take delay buffers, with the count for each, top-down.
+proc early_inputs {net span_name floor ceiling delay} {
+    upvar #0 $span_name span
+    set found {}
+    foreach load [clock_loads $net] {
+        lassign $load iterm kind next
+        if {![info exists span($iterm)]} continue
+        lassign $span($iterm) low high
+        if {$low >= $floor} continue
+        set room [expr {int(floor(($ceiling - $high) / $delay))}]
+        set need [expr {int(ceil(($floor - $low) / $delay))}]
+        if {$room >= 1} {
+            lappend found $iterm [expr {min($room, $need, 8)}]
+        } elseif {$kind eq "node" && $next ne "NULL"} {
+            lappend found {*}[early_inputs $next $span_name $floor $ceiling $delay]
+        }
+    }
+    return $found
+}
+
+# One delay buffer between a clock input and its net, at the input's instance.
+proc insert_clock_delay {iterm cell name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm disconnect
+    $iterm connect $out
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# refresh sets the parasitics that each round reads, before and after bracket each round's
+# insertions (the global-routing stage routes the new nets incrementally).
+proc raise_early_branches {clock_port target_ps cell rounds {refresh {estimate_parasitics -placement}}
+                           {before {}} {after {}}} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock_port] getNet]
+    set delay 30.0
+    set added 0
+    set inserted {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        uplevel #0 $refresh
+        # The delay of one buffer, from the buffers of the rounds before.
+        if {[llength $inserted]} {
+            set delays [lmap buffer $inserted {
+                expr {[iterm_mid_arrival [$buffer findITerm Y]] - [iterm_mid_arrival [$buffer findITerm A]]}}]
+            set delay [expr {max(10.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+        }
+        array unset ::clock_arrival_of
+        array unset ::clock_span_of
+        foreach iterm [clock_cone_sinks $root] { set ::clock_arrival_of($iterm) [iterm_mid_arrival $iterm] }
+        lassign [clock_span $root ::clock_arrival_of ::clock_span_of] low high
+        set floor [expr {$high - $target_ps}]
+        set plan [early_inputs $root ::clock_span_of $floor $high $delay]
+        puts [format "clock: %s round %d, sinks %.1f to %.1f ps (mean of SS late and FF early), %d inputs under %.1f ps take buffers of %.1f ps" \
+                  $clock_port $round $low $high [expr {[llength $plan] / 2}] $floor $delay]
+        if {![llength $plan]} break
+        if {$before ne ""} { uplevel #0 $before }
+        set inserted {}
+        foreach {iterm count} $plan {
+            for {set i 0} {$i < $count} {incr i} {
+                lappend inserted [insert_clock_delay $iterm $cell delaybal_${clock_port}_$added]
+                incr added
+            }
+        }
+        if {$after ne ""} { uplevel #0 $after }
+    }
+    uplevel #0 $refresh
+    puts "clock: $clock_port, $added delay buffers added to raise early branches"
+    return $added
 }

@@ -62,16 +62,34 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
-# Constraints with the tree
+# Delay buffers trimmed, early branches raised
 # ============================================================================
 
-# Propagated clocks and port budgets from the mean arrival at the port registers.
-set ::clock_tree_built 1
-read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report cts_built
 
 trim_delay_buffers $cts_trim_margin_ps
+estimate_parasitics -placement
+
+# Early branches are raised to within cts_balance_target_ps of each clock's latest sink, on
+# placement parasitics at SS, below the 80 ps of skew that the specification allows, since the
+# routed wires move the arrivals again.
+set cts_balance_target_ps 60
+set cts_balance_buffer    BUFx4_ASAP7_75t_L
+foreach port $clock_ports {
+    raise_early_branches $port $cts_balance_target_ps $cts_balance_buffer 6
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Constraints with the tree
+# ============================================================================
+
+# Port budgets from the mean arrival at the registers, read once the arrivals are final.
+set ::clock_tree_built 1
+read_constraints
 estimate_parasitics -placement
 clock_report cts_tree
 set output [open $build_dir/reports/cts_tree.paths.rpt w]

@@ -98,6 +98,28 @@ while {$slew_rounds < 3 && [split_slow_clock_nets 120] > 0} {
 puts "clock: slow clock nets cut in $slew_rounds rounds"
 
 # ============================================================================
+# Early branches raised on the global routes
+# ============================================================================
+
+# The cuts speed up the branches behind them, and the global routes move the arrivals from the
+# clock-tree stage's estimate: in run R33 every fabric_clk sink was clocked within 43 ps of the
+# latest at SS on placement parasitics, and once routed (after cuts on the entry gates' net and at
+# the port) the input FIFO entries' mean arrival was 74.5 ps before that of the other fabric_clk
+# registers at SS. Early branches are
+# therefore raised again here, on the global-routing parasitics (flow/scripts/clock.tcl), before
+# the hold cells are read, with the new nets routed incrementally.
+set grt_balance_target_ps 80
+set grt_balance_buffer    BUFx4_ASAP7_75t_L
+foreach port $clock_ports {
+    raise_early_branches $port $grt_balance_target_ps $grt_balance_buffer 3 \
+        {estimate_parasitics -placement; estimate_parasitics -global_routing} \
+        {global_route -start_incremental} \
+        {detailed_placement; global_route -end_incremental -verbose \
+             -congestion_report_file $build_dir/reports/global_route.balance.rpt}
+}
+clock_report global_route_balanced
+
+# ============================================================================
 # Hold on the global-routing parasitics
 # ============================================================================
 
@@ -111,6 +133,10 @@ source flow/scripts/hold.tcl
 # ECO stage to reroute the routed block. The 5 ps beyond R26's miss also keep hold inside the
 # block when the chip reads it in flat timing, which read 4 to 6 ps worse on other ASAP7 blocks.
 set grt_hold_margin_ps     15
+# Paths from input ports take 20 ps more (hold.tcl): their reference register is picked again
+# on the extracted block, and in run R33 the stream inputs read 49 ps worse at sign-off than here.
+# They have hundreds of ps of setup slack, so the larger margin costs no setup.
+set ::hold_port_margin_ps  35
 set grt_setup_reserve_ps   60
 set grt_hold_cell          HB2xp67_ASAP7_75t_L
 set grt_hold_rounds        4
