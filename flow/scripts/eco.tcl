@@ -86,6 +86,15 @@ puts "eco: $slew_before pins over $sdc_limit ps of slew on extracted parasitics;
       [llength $slew_resized] stronger drives, [llength $slew_buffered] buffers, [llength $slew_unchanged] drivers left;\
       $slew_after pins over before routing"
 
+# The routed block with the LVT twins alone, which change no wire, is written before any delay cell
+# goes in: the stage keeps it when the reroute of the delay cells fails (run R33 kept the detailed
+# router's block instead and lost its 11 twins).
+set twins_db $eco_dir/twins.odb
+file delete -force $twins_db
+if {[llength $slew_vt] && ![llength $slew_resized] && ![llength $slew_buffered]} {
+    write_db $twins_db
+}
+
 set added [insert_hold_cells $eco_hold_margin_ps $eco_setup_reserve_ps $eco_delay_cell 1 eco_hold]
 foreach pattern $dont_use_place {
     set_dont_use [get_lib_cells $pattern]
@@ -149,12 +158,17 @@ puts "eco: [dict size $residue] signal nets within $eco_residue_halo um of the r
 # Fallback: the routed block as it is
 # ============================================================================
 
-# Keeps the routed block, with the reason written to the stage's report; sign-off then judges the
-# hold misses listed above.
+# Keeps the routed block, with its LVT twins where they were written, and the reason written to the
+# stage's report; sign-off then judges the hold misses listed above.
 proc keep_routed_block {reason} {
-    global build_dir
+    global build_dir eco_dir
+    set source $build_dir/detail_route.odb
+    if {[file exists $eco_dir/twins.odb]} {
+        set source $eco_dir/twins.odb
+        append reason "; kept with its LVT twins"
+    }
     puts "eco: routed block kept: $reason"
-    file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+    file copy -force $source $build_dir/eco.odb
     file copy -force $build_dir/reports/detail_route.drc.rpt $build_dir/reports/eco.drc.rpt
     # A copy keeps its source's time, older than the stage's stamp, so make would run the stage
     # again each time (run R25).

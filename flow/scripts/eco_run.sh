@@ -12,6 +12,9 @@
 # first batch, with memory rising past 34 GB.
 build=$1; limit=$2; shift 2
 violation_limit=${ECO_VIOLATION_LIMIT:-300000}
+# The stage writes eco/twins.odb, the routed block with its LVT twins alone (no wire changed), before
+# its delay cells go in; that block is kept rather than the detailed router's where it was written.
+rm -f "$build/eco/twins.odb"
 output=$(mktemp)
 timeout --signal=TERM --kill-after=60 "$limit" "$@" > "$output" 2>&1 &
 pid=$!
@@ -36,8 +39,13 @@ elif [ "${status[0]}" -eq 124 ] || [ "${status[0]}" -eq 137 ]; then
 else
     exit "${status[0]}"
 fi
+source_db=$build/detail_route.odb
+if [ -f "$build/eco/twins.odb" ]; then
+    source_db=$build/eco/twins.odb
+    reason="$reason; kept with its LVT twins"
+fi
 echo "eco: routed block kept: $reason"
-cp -f "$build/detail_route.odb" "$build/eco.odb" || exit 1
+cp -f "$source_db" "$build/eco.odb" || exit 1
 cp -f "$build/reports/detail_route.drc.rpt" "$build/reports/eco.drc.rpt" || exit 1
 touch "$build/eco.odb"
 printf 'stage            eco\neco_routed       no (%s)\n' "$reason" > "$build/reports/eco.rpt"
