@@ -73,7 +73,8 @@ trim_delay_buffers $cts_trim_margin_ps
 estimate_parasitics -placement
 
 # Early branches are raised to within cts_balance_target_ps of each clock's latest sink, on
-# placement parasitics at SS, below the 80 ps of skew that the specification allows, since the
+# placement parasitics, measured as the mean of the late arrival at SS and the early arrival at FF
+# (flow/scripts/clock.tcl), below the 80 ps of skew that the specification allows, since the
 # routed wires move the arrivals again.
 set cts_balance_target_ps 60
 set cts_balance_buffer    BUFx4_ASAP7_75t_L

@@ -105,9 +105,9 @@ puts "clock: slow clock nets cut in $slew_rounds rounds"
 # clock-tree stage's estimate: in run R33 every fabric_clk sink was clocked within 43 ps of the
 # latest at SS on placement parasitics, and once routed (after cuts on the entry gates' net and at
 # the port) the input FIFO entries' mean arrival was 74.5 ps before that of the other fabric_clk
-# registers at SS. Early branches are
-# therefore raised again here, on the global-routing parasitics (flow/scripts/clock.tcl), before
-# the hold cells are read, with the new nets routed incrementally.
+# registers at SS. Early branches are therefore raised again here, on the global-routing
+# parasitics (flow/scripts/clock.tcl), before the hold cells are read, with the new nets routed
+# incrementally.
 set grt_balance_target_ps 80
 set grt_balance_buffer    BUFx4_ASAP7_75t_L
 foreach port $clock_ports {
