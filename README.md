@@ -139,8 +139,9 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 
 - The synthesis stamp hashes `design.json` whole, so a change to the bench's plusargs alone sends `make` back to
   synthesis and the whole layout (seen on run R33's build after its start).
-- When the ECO stage's reroute is stopped, the stage keeps the detailed router's database and with it drops the LVT
-  twins of its slew step, which need no routing (R33: 11 twins lost, 46 slew pins at sign-off).
+- When the ECO stage's reroute is stopped, its delay cells are lost with it: the stage keeps the detailed router's
+  block with only the LVT twins of its slew step, which need no routing, so the hold misses that the cells were for
+  stand (R33, before the twins were kept: 46 slew pins and hold at FF −33.9 ps at sign-off).
 - The final stage's own report reads SS alone, so its hold figure is not the FF one; in R33 it read +6.0 ps while
   sign-off read −33.9 ps at FF. The ECO stage's read at FF equalled sign-off's on the core clock (−16.6 ps) and read
   the stream port paths 4.7 ps worse (−38.6 ps), since it picks the budget's reference register before extraction.
