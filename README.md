@@ -130,7 +130,7 @@ The function figures come from the sign-off run of R33 (RTL of `3477a6a`).
 | SLVT cells | none | none in R33's final database (RVT 13,520.5 um², LVT 32,349.6 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R33 | met |
 | Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on R33's synthesized netlist (RTL of `3477a6a`); the check fails when no record comes out | `make check-four-state`, run R33 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 777 s from a clean clone of `58ebea4` with an empty `HOME` | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 1,080 s from a clean clone of `9283c69` with an empty `HOME`, package installation included, beside run R34's global routing on the same machine | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
