@@ -20,9 +20,12 @@ which open items fail (section Release 1.0). The RTL was frozen at commit `2c9a6
 freeze) and has changed once since, at `3477a6a` (section RTL changes), so release 1.0's layout is of the RTL before
 that change. Run R33 (runs/r33_changed_rtl.rst) laid out the changed RTL from an empty build folder with the flow of
 R27 to R32 unchanged (`0ae6f50`), and the target table's layout figures are R33's unless a row names another run.
-Run R34, in progress, lays out the same RTL with the flow of `33a1543`, which mends the causes of R33's hold and
-port-skew misses (clock branches raised toward the latest sink after the tree and on the global routes, scan chain
-ends at the mean clock arrival, hold cells ahead of endpoints short of setup slack); its figures are not in yet.
+Run R34 (runs/r34_hold_and_skew.rst), in progress on a new machine, lays out the same RTL from an empty build
+folder with the flow of `3a3c689`, which mends the causes of R33's hold and port-skew misses (clock branches raised
+toward the latest sink after the tree and on the global routes, scan chain ends at the mean clock arrival, hold cells
+ahead of endpoints short of setup slack, stream port paths repaired to 35 ps) and keeps the LVT twins in a kept
+routed block. At global routing it left no endpoint under the hold margin (6,938 delay cells) and read setup
++31.1 ps at SS; its routed figures and sign-off run are not in yet.
 
 Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
