@@ -4,6 +4,7 @@
 
 set clocks       {core_clk fabric_clk}
 set stream_ports {s_axis_* m_axis_*}
+set scan_ports   {scan_in* scan_out*}
 
 source flow/settings.tcl
 proc fail {message} {
@@ -102,7 +103,8 @@ proc clock_sinks {port} {
 
 # The flops have QN only and take their enables through logic at D, so a port reaches its
 # registers through gates as well as buffers. The port registers are the far ends of the
-# port's paths, whatever logic lies on them.
+# port's paths, whatever logic lies on them: a register's D pin, or its SI pin at the head of
+# a scan chain.
 proc registers_after {net} {
     set found {}
     set seen {}
@@ -119,7 +121,7 @@ proc registers_after {net} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
-            } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            } elseif {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
                 lappend found [$inst getName]
             }
         }
@@ -153,14 +155,28 @@ proc registers_before {net} {
 }
 
 set port_registers {}
+set scan_registers {}
 set sides [dict create input {} output {}]
 set bare_ports {}
 set stream_count 0
+set scan_count 0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    set stream 0
-    foreach pattern $stream_ports { if {[string match $pattern $port]} { set stream 1 } }
-    if {!$stream} continue
+    set kind ""
+    foreach pattern $stream_ports { if {[string match $pattern $port]} { set kind stream } }
+    foreach pattern $scan_ports { if {[string match $pattern $port]} { set kind scan } }
+    if {$kind eq ""} continue
+    if {$kind eq "scan"} {
+        # Scan chain ends: the first flop behind each scan input and the last ahead of each scan
+        # output, which sign-off counts among the port registers too.
+        incr scan_count
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { fail "scan port $port has no net" }
+        set registers [expr {[$bterm getIoType] eq "INPUT" ? [registers_after $net] : [registers_before $net]}]
+        if {![llength $registers]} { fail "scan port $port reaches no register" }
+        foreach register $registers { dict set scan_registers $register 1 }
+        continue
+    }
     incr stream_count
     set net [$bterm getNet]
     set registers {}
@@ -180,6 +196,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {!$stream_count} { fail "no stream port in $database" }
+if {!$scan_count} { fail "no scan port in $database" }
 
 # ============================================================================
 # Clock pins
@@ -231,6 +248,7 @@ foreach clock $clocks {
     if {[get_clocks -quiet $clock] eq ""} { fail "the constraints define no clock $clock" }
     set all {}
     set ports {}
+    set scans {}
     foreach sink [clock_sinks $clock] {
         lassign $sink instance terminal
         set pin [sta::find_pin $instance/$terminal]
@@ -242,19 +260,25 @@ foreach clock $clocks {
             lappend ports $arrival
             dict set clocked $instance 1
         }
+        if {[dict exists $scan_registers $instance]} {
+            lappend scans $arrival
+            dict set clocked $instance 1
+        }
     }
     if {![llength $all]} { fail "$clock reaches no sink" }
     lappend lines [format "%-11s %-15s %s" $clock "all" [figures $all]]
     lappend lines [format "%-11s %-15s %s" $clock "port registers" [figures $ports]]
+    lappend lines [format "%-11s %-15s %s" $clock "scan chain ends" [figures $scans]]
 }
 
-foreach register [dict keys $port_registers] {
+foreach register [concat [dict keys $port_registers] [dict keys $scan_registers]] {
     if {![dict exists $clocked $register]} { fail "port register $register is no sink of $clocks" }
 }
 
 lappend lines "" [format "port registers %d, %d behind inputs and %d ahead of outputs" [dict size $port_registers] \
                       [dict size [dict get $sides input]] [dict size [dict get $sides output]]]
 lappend lines [format "stream ports without a register %d of %d" [llength $bare_ports] $stream_count]
+lappend lines [format "scan chain ends %d, on %d scan ports" [dict size $scan_registers] $scan_count]
 if {[llength $bare_ports]} { lappend lines "  [join $bare_ports { }]" }
 
 file mkdir [file dirname $report]
