@@ -69,5 +69,29 @@ global route has no overflow in any layer (30.58% of the M2 to M7 resources). Th
 the earliest sink at FF and the latest at SS, gives ``core_clk`` 234.8 to 505.1 ps (R33: 221.8 to 583.2 ps) and
 ``fabric_clk`` 102.7 to 282.0 ps (R33: 87.8 to 300.7 ps).
 
-Detailed routing, the ECO stage, the views and the sign-off run were still to come when this part of the record
-was written.
+Detailed routing
+================
+
+Detailed routing started at 16:42. Its first pass took 1.7 times as long as R33's, at the same twelve threads and
+with about 11.3 cores busy (the router's CPU time over elapsed time):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 63546.     first pass, 31.0 minutes (R33: 62,978 in 18.7)
+   [INFO DRT-0199]   Number of violations = 6025.      second pass, 32.6 minutes (R33: 5,793)
+
+Still to come
+=============
+
+The rest of the detailed router's schedule, the ECO stage, the views, the sign-off run and the own checks were still
+running or to come when this record was last changed. At the pace above the views would come about seven hours
+after the start (an estimate), so the build and the sign-off run do not fit one working session on this machine: the global-routing stage
+alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router through
+an incremental update with a search for congested nets, so the stage's time follows the number of repairs, not the
+number of nets checked; a slew repair on placement parasitics before the first global route, leaving few repairs for
+the one on the global routes, is the next thing to try (not run).
+
+Pending rows for the sign-off run: each ``rizhao_htx:*`` row must match what fails, since a row under which nothing
+fails fails the run. Before the run, the ECO stage's read of hold at FF decides the slack row, the clock-latency
+report's scan chain ends on the final database (``make clock-latency``) the clocks row, the detailed router's count
+the routing row, and the ECO stage's count of pins over 150 ps the electrical row.

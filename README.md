@@ -25,7 +25,12 @@ folder with the flow of `3a3c689`, which mends the causes of R33's hold and port
 toward the latest sink after the tree and on the global routes, scan chain ends at the mean clock arrival, hold cells
 ahead of endpoints short of setup slack, stream port paths repaired to 35 ps) and keeps the LVT twins in a kept
 routed block. At global routing it left no endpoint under the hold margin (6,938 delay cells) and read setup
-+31.1 ps at SS; its routed figures and sign-off run are not in yet.
++31.1 ps at SS; the clock-latency report on that database (SS, placement parasitics) puts the core clock's 30 scan
+chain ends, which sign-off counts as port registers, at 437.1 to 460.3 ps against a mean register arrival of 450.5 ps.
+Its detailed routing was still running when this status was written (63,546 and then 6,025 violations after the
+first two passes, each about 31 minutes, 1.7 times R33's first pass), so its routed figures, its sign-off run and its
+own checks are not in, and the figures below stay R33's. The build and a sign-off run do not fit one working session
+on this machine at this pace (global routing alone took 133 minutes).
 
 Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
@@ -274,7 +279,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and OpenJPEG's command-line tools (Debian
 | `make signoff` | every stage and view, then the whole `signoff run` in both modes and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make release` | every stage and view, then `signoff run --release` (the release bars: an open item fails) into `build/signoff/release`; the record of `runs/signoff.csv` comes from a plain `make signoff SIGNOFF_FLAGS=--record`, since signoff refuses both flags in one run |
 | `make route-image` | picture of the routed block with the detailed router's markers |
-| `make clock-latency` | clock arrival at every sink and at the stream port registers, per corner, for the integration notes |
+| `make clock-latency` | clock arrival at every sink, at the stream port registers and at the scan chain ends, per corner, for the integration notes |
 | `make own-checks` | scan shift simulation, four-state reset simulation, SLVT and Vt mix, clock trees, utilization and outline |
 | `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
 
