@@ -72,26 +72,65 @@ the earliest sink at FF and the latest at SS, gives ``core_clk`` 234.8 to 505.1 
 Detailed routing
 ================
 
-Detailed routing started at 16:42. Its first pass took 1.7 times as long as R33's, at the same twelve threads and
-with about 11.3 cores busy (the router's CPU time over elapsed time):
+Detailed routing took 98 minutes (R33: 63) and left four violations, all metal spacings of signal wires against the
+supply nets, none a short:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 63546.     first pass, 31.0 minutes (R33: 62,978 in 18.7)
    [INFO DRT-0199]   Number of violations = 6025.      second pass, 32.6 minutes (R33: 5,793)
+   [INFO DRT-0199]   Number of violations = 1394.
+   [INFO DRT-0199]   Number of violations = 487.
+   [INFO DRT-0199]   Number of violations = 57.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.       end of the eight-pass schedule
+   [INFO DRT-0199]   Number of violations = 6.       closing passes
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   Metal Spacing  g_lane[3].u_lane._10524_ against VSS, M3, (175.305, 40.483)
+   Metal Spacing  g_lane[1].u_lane._8982_ against VSS, M3, (169.905, 189.523)
+   Metal Spacing  net33322 against VSS, M4, (229.208, 14.052)
+   Metal Spacing  net29963 against VDD, M3, (51.297, 189.253)
+
+The first pass took 1.7 times as long as R33's at the same twelve threads, with about 11.3 cores busy (the router's
+CPU time over elapsed time).
+
+ECO stage
+=========
+
+.. code-block:: text
+
+   stage            eco_routed
+   setup core_clk                 wns      34.5 ps  tns         0.0 ps  failing 0
+   hold  core_clk                 wns       0.7 ps  tns         0.0 ps  failing 0
+   hold  fabric_clk               wns      12.4 ps  tns         0.0 ps  failing 0
+   eco: 34 pins over 150 ps of slew on extracted parasitics; 5 LVT twins, 0 stronger drives, 0 buffers, 26 drivers left; 30 pins over before routing
+   hold: 3 delay cells added; 0 endpoints still under 2 ps, 0 of them left for lack of setup slack
+   eco: 3 delay cells, 0 repaired cells, 0 cells that were there before changed, 6 nets routed again
+       Completing 20% with 0 violations.
+       Completing 30% with 2205292 violations.
+   eco: routed block kept: the router diverged (over 300000 violations in a batch); kept with its LVT twins
+
+The extracted routed block, with SS and FF loaded, meets hold on both clocks (core +0.7 ps, fabric +12.4 ps; R33:
+−16.6 ps and −38.6 ps) and setup by 34.5 ps. Three endpoints were under the stage's 2 ps margin, so it put three
+delay cells in; with only six nets to route, the router's incremental pass collapsed at 30% as it did with 179 cells
+in R33 (about 2.2 million violations, none at 20%), so the collapse does not follow the number of changed nets. The
+stage kept the routed block with its five LVT twins, which leaves 30 pins over 150 ps of slew on the stage's read at
+SS (R27's sign-off: 35). The stage took 19 minutes.
 
 Still to come
 =============
 
-The rest of the detailed router's schedule, the ECO stage, the views, the sign-off run and the own checks were still
-running or to come when this record was last changed. At the pace above the views would come about seven hours
-after the start (an estimate), so the build and the sign-off run do not fit one working session on this machine: the global-routing stage
-alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router through
-an incremental update with a search for congested nets, so the stage's time follows the number of repairs, not the
-number of nets checked; a slew repair on placement parasitics before the first global route, leaving few repairs for
-the one on the global routes, is the next thing to try (not run).
+The views, the sign-off run and the own checks were still running or to come when this record was last changed.
+The build and a sign-off run do not fit one working session on this machine at this pace: the global-routing stage
+alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router
+through an incremental update with a search for congested nets, so the stage's time follows the number of repairs.
+A probe on this run's tree database (two threads, not part of the flow) found 16 slew violations on placement
+parasitics before the first global route against 156 on the global routes, so a repair before the first route
+would take few of them off the slow one.
 
 Pending rows for the sign-off run: each ``rizhao_htx:*`` row must match what fails, since a row under which nothing
-fails fails the run. Before the run, the ECO stage's read of hold at FF decides the slack row, the clock-latency
-report's scan chain ends on the final database (``make clock-latency``) the clocks row, the detailed router's count
-the routing row, and the ECO stage's count of pins over 150 ps the electrical row.
+fails fails the run. The ECO stage's read above puts hold within its limits at SS and FF, the detailed router's
+count keeps the routing row, and the ECO stage's count of pins over 150 ps keeps the electrical row; the
+clock-latency report's scan chain ends on the final database (``make clock-latency``) decide the clocks row.

@@ -27,10 +27,13 @@ ahead of endpoints short of setup slack, stream port paths repaired to 35 ps) an
 routed block. At global routing it left no endpoint under the hold margin (6,938 delay cells) and read setup
 +31.1 ps at SS; the clock-latency report on that database (SS, placement parasitics) puts the core clock's 30 scan
 chain ends, which sign-off counts as port registers, at 437.1 to 460.3 ps against a mean register arrival of 450.5 ps.
-Its detailed routing was still running when this status was written (63,546 and then 6,025 violations after the
-first two passes, each about 31 minutes, 1.7 times R33's first pass), so its routed figures, its sign-off run and its
-own checks are not in, and the figures below stay R33's. The build and a sign-off run do not fit one working session
-on this machine at this pace (global routing alone took 133 minutes).
+Detailed routing left 4 violations (metal spacings against the supply nets, no short; R33: 1, R27: 6) in
+98 minutes. The ECO stage's read of the extracted routed block meets hold at SS and FF (core +0.7 ps, fabric
++12.4 ps; R33: −16.6 and −38.6 ps) and setup by 34.5 ps; its three delay cells collapsed the router's incremental
+pass as in R33, so the routed block was kept with its five LVT twins (30 pins over 150 ps of slew on the stage's
+read at SS; R27's sign-off: 35). Its views, sign-off run and own checks are not in, so the figures below stay
+R33's. The build and a sign-off run do not fit one working session on this machine at this pace (global routing
+alone took 133 minutes).
 
 Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
