@@ -119,11 +119,21 @@ in R33 (about 2.2 million violations, none at 20%), so the collapse does not fol
 stage kept the routed block with its five LVT twins, which leaves 30 pins over 150 ps of slew on the stage's read at
 SS (R27's sign-off: 35). The stage took 19 minutes.
 
+Views
+=====
+
+Fill, the final database, GDS, LEF, Liberty at SS, TT and FF and the two mode SDCs followed in 14 minutes, so
+``make views`` took 6 hours 0 minutes from the empty build folder (R33: 4 hours 13 minutes). The route picture
+(``runs/r34_route.png``, ``make route-image`` on the final database) shows the four router markers in red.
+
+.. image:: r34_route.png
+   :width: 420
+
 Still to come
 =============
 
-The views, the sign-off run and the own checks were still running or to come when this record was last changed.
-The build and a sign-off run do not fit one working session on this machine at this pace: the global-routing stage
+The sign-off run and the own checks were still running when this record was last changed. The build and a sign-off
+run do not fit one working session on this machine at this pace: the global-routing stage
 alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router
 through an incremental update with a search for congested nets, so the stage's time follows the number of repairs.
 A probe on this run's tree database (two threads, not part of the flow) found 16 slew violations on placement
