@@ -82,31 +82,36 @@ Pin             Edge   Layer  Place
 The chip delivers each clock to its pin and balances it against its own registers with the insertion delays below.
 Inside the block the insertion delay must stay within 350 ps and the skew within 80 ps on each clock, at every
 corner (RIZHAO-HTX specification, section Clock tree). These limits are not met: three attempts at the trees miss
-them (README, Status); on the release run the core clock's insertion is within 350 ps at FF only.
+them (README, Status); on run R34's final database the core clock's insertion is within 350 ps at FF only.
 
-The following table comes from ``make clock-latency`` on the final database of run R27 (flow of commit ``99eba9f``),
-the release run of 1.0, in the 52% outline (runs/r27_release.rst). All figures are in ps.
+The following table comes from ``make clock-latency`` on the final database of run R34 (RTL of ``3477a6a``, flow of
+``3a3c689``) in the 52% outline (runs/r34_hold_and_skew.rst). All figures are in ps. Stream port registers are the
+registers at the far end of each stream input's paths and at the start of each stream output's paths; scan chain
+ends are the first flop behind each ``scan_in`` pin and the last ahead of each ``scan_out`` pin.
 
-=============== ====== ========== ============ ============ ============ ======
-Clock           Corner Insertion  Port         Port         Port         Skew
-                                  registers,   registers,   registers,
-                                  minimum      maximum      mean
-=============== ====== ========== ============ ============ ============ ======
-``core_clk``    SS     484.6      none         none         none         103.1
-``core_clk``    TT     381.8      none         none         none         86.8
-``core_clk``    FF     324.8      none         none         none         78.1
-``fabric_clk``  SS     280.2      257.2        280.2        272.5        105.9
-``fabric_clk``  TT     226.6      203.4        226.6        218.4        93.0
-``fabric_clk``  FF     196.2      172.4        196.2        187.6        85.3
-=============== ====== ========== ============ ============ ============ ======
+=============== ====== ========== ============ ============ ============ ============ ============ ======
+Clock           Corner Insertion  Stream port  Stream port  Stream port  Scan chain   Scan chain   Skew
+                                  registers,   registers,   registers,   ends,        ends,
+                                  minimum      maximum      mean         minimum      maximum
+=============== ====== ========== ============ ============ ============ ============ ============ ======
+``core_clk``    SS     484.9      none         none         none         425.2        450.9        71.7
+``core_clk``    TT     380.8      none         none         none         328.1        349.6        69.1
+``core_clk``    FF     323.3      none         none         none         274.6        294.0        67.0
+``fabric_clk``  SS     258.2      210.8        256.2        247.3        194.4        194.4        77.6
+``fabric_clk``  TT     208.3      164.3        206.6        198.7        146.0        146.0        69.8
+``fabric_clk``  FF     180.9      138.1        179.0        171.5        119.3        119.3        66.2
+=============== ====== ========== ============ ============ ============ ============ ============ ======
 
-The earliest sink arrives at 381.4, 295.0 and 246.6 ps on ``core_clk`` and at 174.3, 133.6 and 110.9 ps on
-``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 426.8, 332.3 and 279.8 ps on ``core_clk`` and 223.7,
-176.4 and 150.2 ps on ``fabric_clk``. The block was signed off with the stream port budgets counted from this mean
-over all ``fabric_clk`` registers, so a chip budget for the stream ports is built on the same mean. The 214 fabric
-port registers (213 behind inputs, 69 ahead of outputs, some both) span 23.0 to 23.7 ps at each corner, and their
-mean lies 48.8, 42.0 and 37.4 ps later at SS, TT and FF. On run R26's database the core clock read 541.4 ps and
-114.7 ps at SS.
+The earliest sink arrives at 413.2, 311.7 and 256.3 ps on ``core_clk`` and at 180.6, 138.5 and 114.8 ps on
+``fabric_clk`` at SS, TT and FF, and the mean over all sinks is 440.4, 341.1 and 286.4 ps on ``core_clk`` and 212.1,
+164.5 and 138.0 ps on ``fabric_clk``. The sign-off run times the stream port budgets from this mean over all
+``fabric_clk`` registers, so a chip budget for the stream ports is built on the same mean. The 214 stream port
+registers (213 behind inputs, 69 ahead of outputs, some both) span 40.9 to 45.4 ps at each corner, and their mean
+lies 35.2, 34.2 and 33.5 ps later than the mean over all sinks at SS, TT and FF. The 30 scan chain ends on
+``core_clk`` lie within 15.2 ps of its mean at every corner; the one chain on ``fabric_clk`` has both ends on flops
+clocked at the same time, 17.7 ps before its mean at SS. Release 1.0's block (run R27) read 484.6 ps of core
+insertion and 103.1 ps of skew at SS on this report, with its stream port registers' mean 48.8 ps after the mean
+over all sinks.
 
 Each figure is the arrival of the rising clock edge at a sink, late, with the derates of the constraints and the
 final SPEF, counted from the clock pin. Insertion is the latest arrival over all sinks, and skew is the latest less
