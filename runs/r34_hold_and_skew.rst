@@ -136,9 +136,10 @@ The sign-off run and the own checks were still running when this record was last
 run do not fit one working session on this machine at this pace: the global-routing stage
 alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router
 through an incremental update with a search for congested nets, so the stage's time follows the number of repairs.
-A probe on this run's tree database (two threads, not part of the flow) found 16 slew violations on placement
-parasitics before the first global route against 156 on the global routes, so a repair before the first route
-would take few of them off the slow one.
+A probe on this run's tree database (two threads, not part of the flow) repaired slew on placement parasitics
+before the first global route in 99 s, where it found 16 violations against the 156 on the global routes; the
+repair on the global routes after it had not ended when the probe's one-hour limit stopped it, over 50 minutes in,
+so a repair before the first route does not spare the slow one.
 
 Pending rows for the sign-off run: each ``rizhao_htx:*`` row must match what fails, since a row under which nothing
 fails fails the run. The ECO stage's read above puts hold within its limits at SS and FF, the detailed router's
