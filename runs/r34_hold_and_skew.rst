@@ -129,6 +129,50 @@ Fill, the final database, GDS, LEF, Liberty at SS, TT and FF and the two mode SD
 .. image:: r34_route.png
    :width: 420
 
+Sign-off
+========
+
+Two sign-off runs read the final database: ``signoff run signoff/rizhao_htx.toml -j 3 --only
+parasitics,slack,clocks --out build/signoff/r34_timing`` and, beside it, the whole run ``signoff run
+signoff/rizhao_htx.toml -j 10 --record --out build/signoff/full``, both started at 18:46 with the pending list of
+``4732c9e`` (no slack and no clocks row).
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1927 s
+   FAIL  slack        40 of 42 items passed, 1928 s
+           fail hold/func/FF: -0.004527 ns (at least 0), m_axis_tready to u_axis_tx.record_open$_SDFFE_PP0P_/D; 1 of 52549 endpoints miss, by 0.004527 ns in all
+           fail hold/shift/FF: -0.004527 ns (at least 0), m_axis_tready to u_axis_tx.record_open$_SDFFE_PP0P_/D; 1 of 52549 endpoints miss, by 0.004527 ns in all
+   PASS  clocks       16 of 16 items passed, 2849 s
+   SIGNOFF FAIL rizhao_htx (not signed off): 2 passed; failed: slack; not run: the 31 other checks
+
+   figures: setup_slack_ns 0.034473, hold_slack_ns -0.004527 (hold at TT +15.1 ps, at SS +24.2 ps),
+            port_skew_ns 0.041184, clock_skew_ns 0.072128, clock_latency_ns 0.407744
+
+The clocks check passes: the port registers' skew is 41.2 ps against 55.6 ps (R33: 67.1 ps on the core clock at
+SS), with the scan chain ends at the mean arrival. Hold misses on one endpoint at FF in both modes, by 4.5 ps (R33: 153 endpoints, worst −33.9 ps; TT now meets, R33:
+66 endpoints). Setup and every other corner meet. The path is a stream input: ``m_axis_tready`` through a hold cell
+(``HB4xp67_ASAP7_75t_R``), the port buffer and one gate to ``u_axis_tx.record_open``, 71 ps, against the port
+register clocked at 178.3 ps and the budget's reference register
+(``u_reset_ctrl.u_request_sync.stage1``) at 118.8 ps at FF.
+
+Why the flow did not see it: the ECO stage read this endpoint at +12.4 ps or better, since it reads the constraints
+before the extracted parasitics, and the port budgets' reference register is picked from the clock arrivals at the
+time the constraints are read. A probe on the final database (one corner, FF, not part of the flow) read
++24.9 ps with the constraints read before the SPEF and −4.5 ps, sign-off's figure, with the SPEF read before them.
+In the same probe, the LVT port buffer ``port_buf_m_axis_tready`` and the gate ``u_axis_tx._478_`` swapped to their
+RVT twins (no wire changes) took the endpoint to +2.6 ps, with setup from ``m_axis_tready`` at +509.9 ps. So the
+next mends are the order of reading in the ECO stage (parasitics, then constraints) and a hold step there that
+takes RVT twins on paths that have the setup slack, which needs no routing; neither is in the flow yet.
+
+The whole sign-off run was still running when this record was last changed; of its checks that had ended, drc and
+lvs fail on R34's GDS (drc 2 of 10 items, with 31 wires, vias or pins of the database missing from the GDS, which
+also fails lvs's 6 of 7, and corner-to-corner and enclosure rules on M2, M3 and V1 in the sampled windows), and
+lock, size, design, bench, structure, coverage, equiv, rtl, gatesim, crossings, mutants, corners, grid and
+placement pass. The GDS writer warned 47 times that it joined M2 path segments with short ends. R33's run judged 3
+drc items and 8 lvs items, this one 10 and 7, so sign-off's checks have changed since R33, and R33's GDS was not
+judged on the new items.
+
 Still to come
 =============
 

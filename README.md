@@ -20,20 +20,23 @@ which open items fail (section Release 1.0). The RTL was frozen at commit `2c9a6
 freeze) and has changed once since, at `3477a6a` (section RTL changes), so release 1.0's layout is of the RTL before
 that change. Run R33 (runs/r33_changed_rtl.rst) laid out the changed RTL from an empty build folder with the flow of
 R27 to R32 unchanged (`0ae6f50`), and the target table's layout figures are R33's unless a row names another run.
-Run R34 (runs/r34_hold_and_skew.rst), in progress on a new machine, lays out the same RTL from an empty build
-folder with the flow of `3a3c689`, which mends the causes of R33's hold and port-skew misses (clock branches raised
-toward the latest sink after the tree and on the global routes, scan chain ends at the mean clock arrival, hold cells
-ahead of endpoints short of setup slack, stream port paths repaired to 35 ps) and keeps the LVT twins in a kept
-routed block. At global routing it left no endpoint under the hold margin (6,938 delay cells) and read setup
-+31.1 ps at SS; the clock-latency report on that database (SS, placement parasitics) puts the core clock's 30 scan
-chain ends, which sign-off counts as port registers, at 437.1 to 460.3 ps against a mean register arrival of 450.5 ps.
-Detailed routing left 4 violations (metal spacings against the supply nets, no short; R33: 1, R27: 6) in
-98 minutes. The ECO stage's read of the extracted routed block meets hold at SS and FF (core +0.7 ps, fabric
-+12.4 ps; R33: −16.6 and −38.6 ps) and setup by 34.5 ps; its three delay cells collapsed the router's incremental
-pass as in R33, so the routed block was kept with its five LVT twins (30 pins over 150 ps of slew on the stage's
-read at SS; R27's sign-off: 35). Its views, sign-off run and own checks are not in, so the figures below stay
-R33's. The build and a sign-off run do not fit one working session on this machine at this pace (global routing
-alone took 133 minutes).
+Run R34 (runs/r34_hold_and_skew.rst) laid out the same RTL from an empty build folder on a new machine with the
+flow of `3a3c689`, which mends the causes of R33's hold and port-skew misses (clock branches raised toward the latest
+sink after the tree and on the global routes, scan chain ends at the mean clock arrival, hold cells ahead of
+endpoints short of setup slack, stream port paths repaired to 35 ps) and keeps the LVT twins in a kept routed block.
+`make views` took 6 hours 0 minutes (global routing 133 minutes, detailed routing 98). Detailed routing left 4
+violations (metal spacings against the supply nets, no short). Sign-off's timing on R34's final database
+(`signoff run --only parasitics,slack,clocks`) meets setup at every corner and hold at SS and TT, and misses hold at
+FF on one endpoint by 4.5 ps in both modes (`m_axis_tready` to `u_axis_tx.record_open`; R33: 153 endpoints, −33.9 ps);
+the clocks check passes (16 of 16 items; port skew 41.2 ps against 55.6 ps, R33: 67.1 ps). The flow did not see the miss because its ECO stage reads the constraints before the extracted
+parasitics, so the port budgets' reference register is picked on other arrivals (+12.4 ps in its read); a probe
+with the parasitics read first gave sign-off's −4.5 ps, and RVT twins on the path's port buffer and gate (no wire
+change) gave +2.6 ps. Neither mend is in the flow yet. The own clock-tree check reads the core clock at 484.9 ps of
+insertion and 134.4 ps of skew at SS (R27: 484.6 ps and 158.2 ps; R33: 530.5 ps and 208.8 ps), 0.3 ps more
+insertion than R27. The whole sign-off run of R34 was still running when this status was written; its drc and lvs
+checks fail on R34's GDS (31 wires, vias or pins of the database missing from it, and M2, M3 and V1 spacing and
+enclosure rules in the sampled windows). R33's sign-off run judged 3 drc items and this one 10, so sign-off's
+drc check has grown since R33 and R33's GDS was not judged on the new items. The figures below stay R33's.
 
 Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
@@ -154,8 +157,10 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   block with only the LVT twins of its slew step, which need no routing, so the hold misses that the cells were for
   stand (R33, before the twins were kept: 46 slew pins and hold at FF −33.9 ps at sign-off).
 - The final stage's own report reads SS alone, so its hold figure is not the FF one; in R33 it read +6.0 ps while
-  sign-off read −33.9 ps at FF. The ECO stage's read at FF equalled sign-off's on the core clock (−16.6 ps) and read
-  the stream port paths 4.7 ps worse (−38.6 ps), since it picks the budget's reference register before extraction.
+  sign-off read −33.9 ps at FF. The ECO stage reads the constraints before the extracted parasitics, so the stream
+  port budgets' reference register is picked on other arrivals than sign-off's: its read of the port paths was
+  4.7 ps worse than sign-off's in R33 (−38.6 ps) and at least 16.9 ps better in R34 (+12.4 ps against −4.5 ps),
+  which hid R34's one hold miss. On the core clock its read equalled sign-off's (R33: −16.6 ps).
 - Detailed routing leaves 6 violations after its eight passes and three closing passes (run R27; R26: 13, R23: 10):
   two M3 shorts and one M3 spacing of signal wires against the M3 landings of power via stacks (M2 rail to M5
   strap), and three M2 end-of-line keep-outs at one flop pin. The closing passes took seconds each and each removed
