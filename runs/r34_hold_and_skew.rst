@@ -165,19 +165,58 @@ RVT twins (no wire changes) took the endpoint to +2.6 ps, with setup from ``m_ax
 next mends are the order of reading in the ECO stage (parasitics, then constraints) and a hold step there that
 takes RVT twins on paths that have the setup slack, which needs no routing; neither is in the flow yet.
 
-The whole sign-off run was still running when this record was last changed; of its checks that had ended, drc and
-lvs fail on R34's GDS (drc 2 of 10 items, with 31 wires, vias or pins of the database missing from the GDS, which
-also fails lvs's 6 of 7, and corner-to-corner and enclosure rules on M2, M3 and V1 in the sampled windows), and
-lock, size, design, bench, structure, coverage, equiv, rtl, gatesim, crossings, mutants, corners, grid and
-placement pass. The GDS writer warned 47 times that it joined M2 path segments with short ends. R33's run judged 3
+The whole run, by the time this record was last changed (20:00, after 74 minutes; routing, ir, levels, goals,
+faults and record had not ended):
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, structure, coverage, equiv, rtl, gatesim, crossings, mutants, parasitics,
+         corners, grid, placement, macros, power, exceptions, constrained, clocks, sdc
+   FAIL  drc          2 of 10 items passed
+           fail gds/wires: 31 wires, vias or pins of the database are missing from the GDS: on M2 at 183.534 4.815 um, ...
+           fail rule/V1.M2.EN.2: 39779 of 'enclosure of V1 by M2 on one side : 5nm' at (210.90, 159.52) ...
+           (and M2.S.2 19, M2.S.6 1384, M3.S.6 3719, M4.S.1 2, M4.S.2 2, V1.S.3 338, in 114 of 567 windows)
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: the same 31
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 30 pins over; worst g_lane[1].u_lane._41626_/A 0.2321 ns (at most 0.15)
+           fail slew/func/TT: 2 pins over; worst clkbuf_1_1_0_fabric_clk_slew/A 0.1639 ns (at most 0.15)
+           fail slew/func/FF: 1 pins over; worst clkbuf_1_1_0_fabric_clk_slew/A 0.1649 ns (at most 0.15)
+           (the same in shift mode)
+   FAIL  slack        40 of 42 items passed (as above)
+
+Slew at SS is within R27's count (30 pins against 35), but TT and FF, which R27 passed, now have the input of the
+fabric clock's slew-cut buffer ``clkbuf_1_1_0_fabric_clk_slew`` at 164 ps, and one lane pin at 150.5 ps at TT. drc and
+lvs fail on the GDS: 31 wires, vias or pins of the database are missing from it (the GDS writer warned 47 times that
+it joined M2 path segments with short ends), and the sampled windows show M2, M3 and V1 spacing and enclosure
+markers, most of those listed near (203 to 212, 150 to 160) um; the cause was not looked into. R33's run judged 3
 drc items and 8 lvs items, this one 10 and 7, so sign-off's checks have changed since R33, and R33's GDS was not
 judged on the new items.
 
-Still to come
-=============
+Against R27 and R33
+===================
 
-The sign-off run and the own checks were still running when this record was last changed. The build and a sign-off
-run do not fit one working session on this machine at this pace: the global-routing stage
+=============================== ================== ================== ==================
+Figure                          R27 (2c9a6fa RTL)  R33 (3477a6a RTL)  R34 (3477a6a RTL)
+=============================== ================== ================== ==================
+Cells placed (final)            167,284            167,153            166,401
+Router violations               6                  1                  4
+Setup at SS (sign-off)          +45.1 ps           met                +34.5 ps
+Hold at TT (sign-off)           +14.3 ps           −19.8 ps, 66       +15.1 ps
+Hold at FF (sign-off)           +6.3 ps            −33.9 ps, 153      −4.5 ps, 1
+Clocks check                    pass               port skew 67.1 ps  pass, port skew 41.2 ps
+Core clock tree at SS (own)     484.6 ps, 158.2 ps 530.5 ps, 208.8 ps 484.9 ps, 134.4 ps
+Slew pins over 0.15 ns at SS    35                 46                 30 (and 2 at TT, 1 at FF)
+make views                      not recorded       4 h 13 min         6 h 0 min
+=============================== ================== ================== ==================
+
+The R34 figures at sign-off are those of ``--only parasitics,slack,clocks`` and of the whole run's checks that had
+ended. Not run in R34: the release run, and a second build of the same commit.
+
+Next
+====
+
+The build and a sign-off run do not fit one working session on this machine at this pace: the global-routing stage
 alone took 133 minutes, most of it in its first slew repair. Each repaired net there sends the global router
 through an incremental update with a search for congested nets, so the stage's time follows the number of repairs.
 A probe on this run's tree database (two threads, not part of the flow) repaired slew on placement parasitics
@@ -185,7 +224,7 @@ before the first global route in 99 s, where it found 16 violations against the 
 repair on the global routes after it had not ended when the probe's one-hour limit stopped it, over 50 minutes in,
 so a repair before the first route does not spare the slow one.
 
-Pending rows for the sign-off run: each ``rizhao_htx:*`` row must match what fails, since a row under which nothing
-fails fails the run. The ECO stage's read above puts hold within its limits at SS and FF, the detailed router's
-count keeps the routing row, and the ECO stage's count of pins over 150 ps keeps the electrical row; the
-clock-latency report's scan chain ends on the final database (``make clock-latency``) decide the clocks row.
+The one hold miss needs the ECO stage to read the extracted parasitics before the constraints, and a hold step that
+takes RVT twins where delay cells would need routing (the probe above); the GDS's missing wires and the new drc
+markers need a look at the GDS writer's joined M2 segments first; the TT and FF slew misses are on one clock buffer's
+input net.
