@@ -188,9 +188,10 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   detours, so a repair at global routing that reads the final global routes is the next step. After routing, the
   router collapses whenever a cell changes (R28, R30, R31), so the ECO stage can fix only what an LVT twin fixes
   (R32: 32 pins left).
-- The global-routing stage took 75 minutes in run R27 (R26: 107, R25: 37). A stack sample of its `repair_design`
+- The global-routing stage took 133 minutes in run R34 on a slower machine (R27: 75, R26: 107, R25: 37). A stack sample of its `repair_design`
   shows each new repeater's net routed again at once by the global router's incremental update, single-threaded,
-  so the stage's time follows the number of nets that its repairs change.
+  so the stage's time follows the number of nets that its repairs change. Repairing slew on placement parasitics before the first route takes
+  only a tenth of those repairs off it (R34 probe: 16 violations against 156).
 - R23's routing stage database was put back by hand from a copy after its ECO part failed (the routing part of the
   script unchanged), the one step of that run that `make` did not do.
 - CI's flow steps run at four threads beside the sign-off function checks at eight, on fifteen cores.
