@@ -165,13 +165,14 @@ RVT twins (no wire changes) took the endpoint to +2.6 ps, with setup from ``m_ax
 next mends are the order of reading in the ECO stage (parasitics, then constraints) and a hold step there that
 takes RVT twins on paths that have the setup slack, which needs no routing; neither is in the flow yet.
 
-The whole run, by the time this record was last changed (20:00, after 74 minutes; routing, ir, levels, goals,
-faults and record had not ended):
+The whole run was stopped at 20:13, after 87 minutes, with its routing check still reading tiles and levels, goals,
+faults and record not yet ended, so it gave no verdict and wrote no ``runs/signoff.csv``; ir had passed (2 of 2
+items). Its ended checks:
 
 .. code-block:: text
 
    PASS  lock, size, design, bench, structure, coverage, equiv, rtl, gatesim, crossings, mutants, parasitics,
-         corners, grid, placement, macros, power, exceptions, constrained, clocks, sdc
+         corners, grid, placement, macros, power, exceptions, constrained, clocks, sdc, ir
    FAIL  drc          2 of 10 items passed
            fail gds/wires: 31 wires, vias or pins of the database are missing from the GDS: on M2 at 183.534 4.815 um, ...
            fail rule/V1.M2.EN.2: 39779 of 'enclosure of V1 by M2 on one side : 5nm' at (210.90, 159.52) ...

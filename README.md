@@ -33,13 +33,13 @@ parasitics, so the port budgets' reference register is picked on other arrivals 
 with the parasitics read first gave sign-off's −4.5 ps, and RVT twins on the path's port buffer and gate (no wire
 change) gave +2.6 ps. Neither mend is in the flow yet. The own clock-tree check reads the core clock at 484.9 ps of
 insertion and 134.4 ps of skew at SS (R27: 484.6 ps and 158.2 ps; R33: 530.5 ps and 208.8 ps), 0.3 ps more
-insertion than R27. The whole sign-off run of R34 (`signoff run -j 10 --record`) had not ended when this status was
-written (routing, IR drop, goals and the record still running after 74 minutes): of its ended checks, drc and lvs
+insertion than R27. The whole sign-off run of R34 (`signoff run -j 10 --record`) was stopped after 87 minutes with its
+routing check still running, so it gave no verdict and wrote no record: of its ended checks, drc and lvs
 fail on R34's GDS (31 wires, vias or pins of the database missing from it, and M2, M3 and V1 spacing and enclosure
 markers in the sampled windows; R33's run judged 3 drc items and this one 10, so R33's GDS was not judged on the new
 items), electrical is open with 30 slew pins at SS (R27: 35) but 2 at TT and 1 at FF on a fabric clock buffer's input
 (R27: none), slack fails as above, and the function, structure, equivalence, gate-level, crossings, grid,
-placement, power, constraints and clocks checks pass. The figures below stay R33's.
+placement, power, IR drop, constraints and clocks checks pass. The figures below stay R33's.
 
 Run R33's sign-off run (`signoff run -j 13 --record`, not the release bars) ended `SIGNOFF FAIL` with 23 checks passing: LVS failed only on its stale pending row (removed), slack and clocks failed on new misses (now pending rows), and routing and electrical are open on their rows. It wrote `runs/signoff.csv`. Detailed routing
 left one violation (an M3 spacing against VSS; R27: 6), so LVS is clean and its pending row is removed, and DRC,
