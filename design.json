@@ -80,7 +80,7 @@
       "+test=reject +short_over",
       "+test=zeropass +set=order +then=zeropass",
       "+test=large +then=packer",
-      "+test=reload",
+      "+test=reload +then=visits +timed",
       "+test=backpressure",
       "+test=core_reset_input",
       "+test=core_reset_output",

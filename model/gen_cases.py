@@ -1621,6 +1621,41 @@ def packer_set():
 
 
 # ----------------------------------------------------------------------------
+# Set: visits
+# ----------------------------------------------------------------------------
+
+# plane q of the pair's last passes, significant samples, style; every block is 32x32 with four coded planes
+VISITS_PAIRS = (
+    (0, 1,  0),
+    (1, 3,  TERMALL),
+    (0, 6,  VCAUSAL | RESET),
+    (2, 2,  TERMALL | PTERM | SEGMARK),
+    (1, 12, VCAUSAL),
+    (0, 4,  RESET | TERMALL | VCAUSAL),
+)
+VISITS_PLANES = 4
+
+
+def visits_set():
+    """Sparse 32x32 blocks in pairs: the same coefficients cut after the SigProp pass of plane q
+    and after the MagRef pass of the same plane, so the second block of a pair adds one MagRef pass."""
+    draw = Draw(SEED, 12)
+    case_set = CaseSet("visits", "sparse blocks in pairs, cut after the SigProp and the MagRef pass of one plane")
+    case_set.config(table_packets())
+    tags = iter(range(0x4000, 0x4100))
+    for plane, count, style in VISITS_PAIRS:
+        subband = draw.choice(SPARSE_SUBBANDS)
+        orientation, _ = SUBBAND[subband]
+        values = sparse_values(draw, 32, 32, VISITS_PLANES, count)
+        step = VISITS_PLANES - 1 - plane
+        for passes, kind in ((3 * step - 1, "SigProp"), (3 * step, "MagRef")):
+            case_set.block(make_block(next(tags), subband, values, style, passes,
+                                      label="sparse %s, %d samples, ends in %s at plane %d"
+                                      % (orientation, count, kind, plane)))
+    return case_set
+
+
+# ----------------------------------------------------------------------------
 # Driver
 # ----------------------------------------------------------------------------
 
@@ -1636,6 +1671,7 @@ SETS = (
     ("vlc_rows",    vlc_rows_set),
     ("order",       order_set),
     ("packer",      packer_set),
+    ("visits",      visits_set),
 )
 
 # Sets whose CxtVLC rows the vlc_rows set builds on

@@ -16,6 +16,9 @@ module rizhao_htx_tb;
   localparam int          REOPEN_LAST    = 15;
   localparam int          DRAIN_EDGES    = 1000;
   localparam int          DERIVED_TAG    = 16'hfd00;
+  localparam int          TIMED_QUIET    = 64;
+  localparam int          MAGREF_STRIPE_CYCLES = 4;
+  localparam int          MAGREF_FIXED_CYCLES  = 64;
 
   localparam int RESET_NONE    = 0;
   localparam int CORE_INPUT    = 1;
@@ -52,6 +55,7 @@ module rizhao_htx_tb;
   bit    figures_wanted = 1'b0;
   bit    reset_bypassed = 1'b0;
   bit    short_over     = 1'b0;
+  bit    timed          = 1'b0;
 
   // chances are in 1/1024 per cycle or per beat
   int source_gap_chance = 0;
@@ -190,6 +194,8 @@ module rizhao_htx_tb;
   bit          record_allowed[$];
   bit          record_required[$];
   bit          record_received[$];
+  longint      record_sent_cycle[$];  // core_clk cycle count at the handshake of the packet's first beat
+  longint      record_done_cycle[$];  // core_clk cycle count at the handshake of the record's last beat
   int          tag_record[int];
   int          primary_records = 0;
   int          sent_blocks     = 0;
@@ -330,6 +336,8 @@ module rizhao_htx_tb;
       record_allowed.push_back(1'b1);
       record_required.push_back(1'b0);
       record_received.push_back(1'b0);
+      record_sent_cycle.push_back(-1);
+      record_done_cycle.push_back(-1);
     end
     if (mq_sum != longint'(meta[3])) begin
       fail_stop($sformatf("%s: blocks.hex sums to %0d MQ symbols, meta.hex gives %0d", folder, mq_sum, meta[3]));
@@ -372,6 +380,8 @@ module rizhao_htx_tb;
     record_allowed.push_back(1'b1);
     record_required.push_back(1'b0);
     record_received.push_back(1'b0);
+    record_sent_cycle.push_back(-1);
+    record_done_cycle.push_back(-1);
     expect_beats.push_back({2'b00, 40'd0, status, 16'(tag)});
     expect_beats.push_back({2'b01, 16'(tag), 48'd0});
   endfunction
@@ -540,9 +550,23 @@ module rizhao_htx_tb;
   longint run_open_cycle     = -1;
   longint window_open_cycle  = -1;
 
+  // With +timed the second set is sent one packet at a time: a packet starts once every earlier record has
+  // arrived and both ports have been quiet for TIMED_QUIET fabric_clk cycles, with no input gaps and with
+  // m_axis_tready held at 1, so that each record's latency is that of the block alone.
+  int records_pending = 0;   // records of packets begun and not yet received
+
+  function automatic bit timed_phase();
+    return timed && source_position >= after_base;
+  endfunction
+
+  function automatic bit timed_hold();
+    return timed_phase() && !source_packet_open &&
+           (records_pending != 0 || record_open || fabric_cycles - last_progress < TIMED_QUIET);
+  endfunction
+
   function automatic bit source_may_present();
     return source_enable && source_position < source_end && source_position != source_pause_at &&
-           !(source_hold_new && !source_packet_open);
+           !(source_hold_new && !source_packet_open) && !timed_hold();
   endfunction
 
   always @(posedge fabric_clk) begin
@@ -555,10 +579,14 @@ module rizhao_htx_tb;
         in_handshakes++;
         last_progress = fabric_cycles;
         if (run_open_cycle < 0) run_open_cycle = core_cycles;
+        if (in_first[source_position] && in_record[source_position] >= 0) begin
+          record_sent_cycle[in_record[source_position]] = core_cycles;
+          records_pending++;
+        end
         source_packet_open = !in_beats[source_position][64];
         source_position++;
         while (source_position < source_end && in_skipped[source_position]) source_position++;
-        if (source_gap_chance > 0 && source_random() % 1024 < source_gap_chance) begin
+        if (source_gap_chance > 0 && !timed_phase() && source_random() % 1024 < source_gap_chance) begin
           source_gap = 1 + source_random() % source_gap_max;
         end
       end
@@ -648,6 +676,8 @@ module rizhao_htx_tb;
   function automatic void record_complete();
     int number;
     number = record_number;
+    record_done_cycle[number] = core_cycles;
+    records_pending--;
     if (record_bad) begin
       if (!record_reported) fail(record_problem);
       record_received[number] = 1'b1;
@@ -820,6 +850,9 @@ module rizhao_htx_tb;
         ready = 1'b0;
       end else if (sink_force_high || catch_armed) begin
         ready = 1'b1;
+      end else if (timed_phase()) begin
+        sink_low_left = 0;
+        ready         = 1'b1;
       end else if (sink_low_left > 0) begin
         sink_low_left--;
         ready = 1'b0;
@@ -829,7 +862,8 @@ module rizhao_htx_tb;
       end else begin
         ready = 1'b1;
       end
-      if (handshake && record_open && sink_stall_chance > 0 && sink_random() % 1024 < sink_stall_chance) begin
+      if (handshake && record_open && sink_stall_chance > 0 && !timed_phase() &&
+          sink_random() % 1024 < sink_stall_chance) begin
         sink_low_left = sink_stall_min + sink_random() % (sink_stall_max - sink_stall_min + 1);
       end
       m_axis_tready <= ready;
@@ -912,6 +946,7 @@ module rizhao_htx_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("then=%s", second_set));
     short_over = $test$plusargs("short_over");
+    timed      = $test$plusargs("timed");
 
     // traffic profile of each run
     case (test_name)
@@ -1020,6 +1055,9 @@ module rizhao_htx_tb;
     for (int r = 0; r < primary_records; r++) sent_blocks += int'(record_allowed[r]);
     if (figures_wanted && sent_blocks <= 2 * WINDOW_MARGIN) begin
       fail_stop("the workload set has too few blocks for the steady-state window");
+    end
+    if (timed && (second_set == "" || reset_kind != RESET_NONE)) begin
+      fail_stop("+timed needs a second set and a run without a reset");
     end
     if (figures_wanted && second_set != "") begin
       fail_stop("the steady-state window needs the workload set alone");
@@ -1144,6 +1182,54 @@ module rizhao_htx_tb;
     reset_pulse(core);
   endtask
 
+  // Timed pairs: the second set holds pairs of blocks with the same coefficients, the first cut after the
+  // SigProp pass of a plane and the second after the MagRef pass of the same plane (tags t and t + 1, HT pass
+  // counts 2 and 3). The second block's latency exceeds the first's by the cost of one MagRef pass.
+  function automatic void check_timed_pairs();
+    int first;
+    int count;
+    first = after_base_record;
+    count = record_tag.size() - first;
+    if (count < 2 || count % 2 != 0) begin
+      fail($sformatf("+timed: the second set holds %0d records, not pairs", count));
+      return;
+    end
+    for (int a = first; a < record_tag.size(); a += 2) begin
+      int     b;
+      longint latency_a;
+      longint latency_b;
+      longint decisions;
+      longint added;
+      longint bound;
+      logic [63:0] trailer_a;
+      logic [63:0] trailer_b;
+      b         = a + 1;
+      trailer_a = expect_beats[record_start[a] + record_length[a] - 1][63:0];
+      trailer_b = expect_beats[record_start[b] + record_length[b] - 1][63:0];
+      if (record_tag[b] != record_tag[a] + 1 || trailer_a[39:32] != 8'd2 || trailer_b[39:32] != 8'd3) begin
+        fail($sformatf("+timed: records 0x%04h and 0x%04h (HT passes %0d and %0d) are not a SigProp and MagRef pair",
+                       record_tag[a], record_tag[b], trailer_a[39:32], trailer_b[39:32]));
+        return;
+      end
+      if (record_sent_cycle[a] < 0 || record_done_cycle[a] < 0 || record_sent_cycle[b] < 0 ||
+          record_done_cycle[b] < 0) begin
+        fail($sformatf("+timed: pair 0x%04h was not timed", record_tag[a]));
+        return;
+      end
+      latency_a = record_done_cycle[a] - record_sent_cycle[a];
+      latency_b = record_done_cycle[b] - record_sent_cycle[b];
+      decisions = record_mq[b] - record_mq[a];
+      added     = latency_b - latency_a;
+      bound     = 2 * decisions + MAGREF_STRIPE_CYCLES * 8 + MAGREF_FIXED_CYCLES;
+      $display("timed pair 0x%04h/0x%04h: %0d and %0d core_clk cycles, the MagRef pass adds %0d for %0d decisions (bound %0d)",
+               record_tag[a], record_tag[b], latency_a, latency_b, added, decisions, bound);
+      if (added > bound) begin
+        fail($sformatf("+timed: the MagRef pass of record 0x%04h adds %0d core_clk cycles for %0d decisions, over %0d",
+                       record_tag[b], added, decisions, bound));
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     real window_rate;
     real whole_rate;
@@ -1167,6 +1253,10 @@ module rizhao_htx_tb;
 
     $display("%0d input beats, %0d output beats, %0d records whole, %0d aborted, %0d forgotten, %0d core_clk cycles",
              in_handshakes, out_handshakes, received_records, aborted_records, forgotten_records, core_cycles);
+    if (timed) begin
+      check_timed_pairs();
+      if (failed) return;
+    end
 
     if (figures_wanted) begin
       longint whole_mq;
