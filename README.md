@@ -43,6 +43,15 @@ insertion at SS, 484.9 ps against 484.6 ps (skew 134.4 ps against 158.2 ps), and
 of the fabric clock's slew-cut buffer reads 164 ps on a 152 um net from the west edge (R27: none; at SS R36 has 30
 pins over against R27's 35). Each is a listed miss (`clock_tree`, `rizhao_htx:electrical` in `signoff/pending`).
 
+The bench has changed once since R36, at `c9e476f`, with no change to the RTL or the flow: the reload run now sends
+the `visits` set after the reload set, one packet at a time, and bounds the cost of a MagRef pass by the latencies
+of pairs of sparse blocks cut after the SigProp and after the MagRef pass of one plane (tb/README.rst, section Timed
+pairs). It catches a MagRef pass that visits columns without a significance bit, which changes no record. R36's
+sign-off ran the bench before that change. On `c9e476f`, `make signoff-function` passes (bench 16 of 16, coverage
+and mutants as in R36), and `signoff run --only gatesim` passes all 12 runs on the synthesized netlist (synthesis of
+this commit, four starts each) and fails its final-netlist item, since R36's final database is not on this machine;
+the final netlist has not been simulated with the new run.
+
 ### RTL changes since the freeze
 
 | Commit | Change | Reason |
@@ -61,16 +70,17 @@ The placed cell count misses the required 50,000 by more than three times (`cell
 utilization check judges it against that figure and fails on it. The 40 s bench-time aim is withdrawn.
 
 Earlier runs, and what each decided, are in the run table (runs/README.rst) and the run records. The function
-figures below come from R36's sign-off run (RTL of `3477a6a`).
+figures below come from R36's sign-off run (RTL of `3477a6a`), except where a row names the function run of `c9e476f`
+(`make signoff-function`, RTL of `3477a6a`, the bench with the timed pairs).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Lane throughput | at least 450 MQ symbols per lane per 1,000 cycles | 455.5 (1,821.9 over four lanes) | workload run, steady-state window | met |
 | Fill and drain of the workload | under 2% | 1.4% | workload run | met |
-| Top-level bench | every run passes | 16 of 16 items (RTL of `3477a6a`) | `signoff run` of run R36 | met |
-| Bench run time | aim of 40 s withdrawn | 77 s for the 12 runs at 13 jobs beside the other checks (R33) | `signoff run` of run R33 | no longer a target |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | `signoff run` of run R36 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff run` of run R36 | met |
+| Top-level bench | every run passes | 16 of 16 items (RTL of `3477a6a`); in the reload run's timed pairs the MagRef passes add 26 to 45 cycles against bounds of 98 to 114 | function run of `c9e476f` (R36: 16 of 16 before the timed pairs) | met |
+| Bench run time | aim of 40 s withdrawn | 41 s for the 12 runs at 12 jobs with nothing else running (function run of `c9e476f`); 77 s at 13 jobs beside the other checks (R33) | `make signoff-function`; `signoff run` of run R33 | no longer a target |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | function run of `c9e476f` (R36: the same) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | function run of `c9e476f` (R36: the same) | met |
 | Model against OpenJPEG | sample for sample | 108 of 108 streams | `tests/check_openjpeg` | met |
 | HT SigProp covers Part 1 SigProp | every sample | equal sets in 1,532 truncated blocks | model check, `--every-point` | met |
 | Standard cells | about 50,000 as placed, plus nine SRAM macros | 166,401 placed (R36's final database; 139,806 at synthesis), the lanes and the encoder holding far more state than planned, plus about 26,000 buffers and delay cells from placement, scan, the clock trees and hold repair; the sign-off size bar of 1.5 x 100,000 holds the synthesized netlist | `make check-utilization`, run R36 | missed (`cell_count` in `signoff/pending`) |
@@ -84,7 +94,7 @@ figures below come from R36's sign-off run (RTL of `3477a6a`).
 | Global routing | no overflow | no overflow in any of R34's routes, 30.58% of the M2 to M7 resources at the last (R36 keeps R34's routes) | run R34 | met |
 | Detailed routing, GDS, IR drop, DRC, LVS | per the specification | 4 router violations (metal spacings against the supply nets, no short) after eight passes and three closing passes (R34's wires; R27: 6); DRC: one M4.S.1 marker pair at one of them in 114 sampled windows; LVS 7 of 7; IR drop 1.12%; grid and power pass | `signoff run` of run R36 | open (routing, DRC) |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (R36, plain run): 25 checks pass; routing, drc and electrical open on their rows; release 1.0's release run (R27) `SIGNOFF FAIL` | `signoff run` of run R36 | open |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 items pass on both netlists | `signoff run` of run R36 | met |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | R36: 24 of 24 items pass on both netlists, before the timed pairs; `c9e476f`: the 12 runs pass on the synthesized netlist, the final netlist not simulated (no final database on this machine) | `signoff run` of run R36; `signoff run --only gatesim` on `c9e476f` | met in R36; open for the final netlist with the timed pairs |
 | Netlist equal to the RTL | every register proved | every register of the routed netlist matched and proved (6 of 6 items) | `signoff run` of run R36 | met |
 | SLVT cells | none | none in R36's final database (RVT 13,569.6 um², LVT 32,300.5 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R36 | met |
 | Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on R36's synthesized netlist (RTL of `3477a6a`, synthesis of run R34); the check fails when no record comes out | `make check-four-state`, run R36 | met |
@@ -163,6 +173,13 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - The reference model checks PTERM streams for decodability, not for predictable termination.
 - Mutant survivors that a test could still reach, and one believed equivalent without proof, are listed in
   `tb/README.rst`.
+- Only the MagRef pass's column visits are timed at the ports (the reload run's timed pairs). The SigProp pass's and
+  the cleanup pass's visits, which the significance and full maps bound, also show in time alone, and no run bounds
+  them; a fault there that keeps the records exact is caught only if it lowers the workload figure, which the
+  sign-off's goals check judges and CI does not run.
+- The timed pairs are 32x32 blocks, where a pass over every column adds about 250 cycles against margins of 65 to 72
+  cycles. A fault that added visits only in narrow or short blocks, or fewer than about 65 in a pass, would pass
+  them.
 
 ## Release 1.0
 
