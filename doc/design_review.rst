@@ -32,7 +32,10 @@ testbench (``tb/rizhao_htx_tb.sv``), to the unit benches under ``tests/unit/`` a
      - Each lane keeps a 256-bit significance map in registers. SigProp visits only columns whose own or
        neighbouring bits are set, and MagRef only columns whose bit is set.
      - Lane unit bench, whose sparse blocks report their cycles per decision (about 453 decisions per 1,000
-       cycles). Workload run ``test=workload`` with sparse high-band blocks in a quarter of the mix.
+       cycles) with no bound on them. Workload run ``test=workload`` with sparse high-band blocks in a quarter of
+       the mix, whose figure the sign-off's goals check judges. Run ``test=reload`` with ``then=visits`` and
+       ``timed``, which fails when the MagRef pass of a sparse 32x32 block costs more than its bound (a pass over
+       every column: 286 cycles against 98). No run bounds the SigProp pass's visits.
    * - R2
      - A lane was held while the encoder read its only coefficient buffer. Blocks of 1,000 decisions needed 2,000
        decode cycles plus a 256-cycle read, which gave 443 decisions per 1,000 cycles before any other loss.
