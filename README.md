@@ -99,7 +99,7 @@ figures below come from R36's sign-off run (RTL of `3477a6a`), except where a ro
 | SLVT cells | none | none in R36's final database (RVT 13,569.6 um², LVT 32,300.5 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R36 | met |
 | Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on R36's synthesized netlist (RTL of `3477a6a`, synthesis of run R34); the check fails when no record comes out | `make check-four-state`, run R36 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 953 s from a clean clone of `802f69c` with an empty `HOME`, package installation included, beside run R36's sign-off run on the same machine | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 917 s from a clean clone of `f3238e8` with an empty `HOME`, package installation included | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
