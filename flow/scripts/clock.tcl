@@ -534,6 +534,90 @@ proc move_root_buffers {ports} {
 }
 
 # ============================================================================
+# Repeaters on long root nets
+# ============================================================================
+
+# With the root buffers beside their pins, a root net runs from the die's edge to loads that may
+# lie across the die, and its slew is then set by the wire's resistance rather than by any drive.
+# In run R34 the global-routing stage cut the fabric clock's root net in two beside its pin, and
+# cut one of its loads, whose copy went to the centre of its half; the half from a BUFx24 at the
+# west edge then ran about 152 um east with 28.4 fF of wire and 2.7 fF of pins, and read 164 ps of slew at
+# TT and FF once extracted. The wire's own slew grows with the square of its length, so by that
+# net 130 um of root wire gives about 120 ps, the slew at which the global-routing stage cuts a
+# clock net (flow/scripts/global_route.tcl).
+# Loads of a root net more than reach_um (Manhattan, centre to centre) from its driver are put
+# behind a repeater, a copy of the driver, halfway between the driver and the mean place of those
+# loads; the driver's net and the repeater's are read again, so a longer span takes a chain. A
+# root net whose loads all lie within reach is left as it is, and its tree gets no further level:
+# a repeater on a root net within reach costs more delay than its wire saves (on run R37's quick
+# global placement, a repeater on the core clock's 110 um root net took its latest sink from
+# 513.5 to 537.9 ps on placement parasitics). The nets read are those of the buffers on each
+# port's net and of the repeaters added here.
+set clock_root_reach_um 130
+proc buffer_long_root_nets {ports reach_um} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    set added 0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set queue {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend queue $inst }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue driver]
+            set net [[$driver findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            lassign [box_centre [$driver getBBox]] dx dy
+            set far {}
+            set span 0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                lassign [box_centre [[$iterm getInst] getBBox]] x y
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$distance > $span} { set span $distance }
+                if {$distance > $reach} { lappend far $iterm }
+            }
+            puts [format "clock: %s from %s reaches %.1f um, %d of %d loads beyond %.1f um" \
+                      [$net getName] [$driver getName] [ord::dbu_to_microns $span] [llength $far] $loads $reach_um]
+            if {![llength $far]} continue
+            set xs [lmap iterm $far {lindex [box_centre [[$iterm getInst] getBBox]] 0}]
+            set ys [lmap iterm $far {lindex [box_centre [[$iterm getInst] getBBox]] 1}]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set suffix _reach
+            for {set n 2} {[$block findInst [$driver getName]$suffix] ne "NULL" ||
+                           [$block findNet [$net getName]$suffix] ne "NULL"} {incr n} {
+                set suffix _reach$n
+            }
+            set repeater [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+            set out [odb::dbNet_create $block [$net getName]$suffix]
+            $out setSigType CLOCK
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $out
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $repeater setLocation [expr {int(($dx + $cx) / 2 - [[$repeater getMaster] getWidth] / 2)}] \
+                                  [expr {int(($dy + $cy) / 2 - [[$repeater getMaster] getHeight] / 2)}]
+            $repeater setPlacementStatus PLACED
+            puts [format "clock: %s repeats %d loads of %s at (%.1f, %.1f) um" [$repeater getName] [llength $far] \
+                      [$net getName] [ord::dbu_to_microns [expr {($dx + $cx) / 2}]] [ord::dbu_to_microns [expr {($dy + $cy) / 2}]]]
+            # The driver is read again: a repeater beyond reach gets one of its own before it.
+            lappend queue $driver $repeater
+            incr added
+        }
+    }
+    puts "clock: $added repeaters added on root nets longer than $reach_um um"
+    return $added
+}
+
+# ============================================================================
 # Early branches raised
 # ============================================================================
 

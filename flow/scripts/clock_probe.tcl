@@ -47,6 +47,7 @@ switch $form {
         set sram_clocks [detach_macro_clocks $macro_clock_pin]
         build_with_builder
         move_root_buffers $clock_ports
+        buffer_long_root_nets $clock_ports $clock_root_reach_um
         split_wide_leaves 80
         attach_macro_clocks $sram_clocks
         detailed_placement

@@ -52,6 +52,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 move_root_buffers $clock_ports
+buffer_long_root_nets $clock_ports $clock_root_reach_um
 
 # Wide leaves
 set cts_leaf_span_um 80

@@ -86,8 +86,13 @@ if {$global_route_repair} {
 # that net grows: in run R25 (one round) the input of clkbuf_1_0_0_fabric_clk_slew saw 175 ps at
 # TT. The nets are therefore read again after each route, for up to three rounds; the stage's
 # clock report lists what is left.
+# A cut moves a buffer and its copy to the centres of their halves, so a root net can grow again
+# past the clock-tree stage's reach; its far loads then get a repeater in the same round
+# (buffer_long_root_nets, flow/scripts/clock.tcl), before the block is routed again.
 set slew_rounds 0
-while {$slew_rounds < 3 && [split_slow_clock_nets 120] > 0} {
+while {$slew_rounds < 3} {
+    if {[split_slow_clock_nets 120] == 0} break
+    buffer_long_root_nets $clock_ports $clock_root_reach_um
     incr slew_rounds
     detailed_placement
     global_route -congestion_iterations 100 -verbose \
