@@ -725,6 +725,7 @@ proc raise_early_branches {clock_port target_ps cell rounds {refresh {estimate_p
     set root [[$block findBTerm $clock_port] getNet]
     set delay 30.0
     set added 0
+    set index 0
     set inserted {}
     for {set round 0} {$round < $rounds} {incr round} {
         uplevel #0 $refresh
@@ -747,7 +748,14 @@ proc raise_early_branches {clock_port target_ps cell rounds {refresh {estimate_p
         set inserted {}
         foreach {iterm count} $plan {
             for {set i 0} {$i < $count} {incr i} {
-                lappend inserted [insert_clock_delay $iterm $cell delaybal_${clock_port}_$added]
+                # The clock-tree stage's buffers keep their names here: dbInst_create returns NULL on
+                # a name in use, which stopped run R37's global-routing stage.
+                while {[$block findInst delaybal_${clock_port}_$index] ne "NULL" ||
+                       [$block findNet delaybal_${clock_port}_${index}_net] ne "NULL"} {
+                    incr index
+                }
+                lappend inserted [insert_clock_delay $iterm $cell delaybal_${clock_port}_$index]
+                incr index
                 incr added
             }
         }
