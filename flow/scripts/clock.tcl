@@ -534,6 +534,49 @@ proc move_root_buffers {ports} {
 }
 
 # ============================================================================
+# Clock nets kept out of the resizer's repairs
+# ============================================================================
+
+# In run R37 the clock-tree stage's repairs put three RVT buffers (rebuffer48099 to rebuffer48101,
+# a BUFx2, a BUFx6f and a BUFx3) between the core clock's level-1 buffer and three of its loads,
+# one of them the head of the branch to the latest core sink, and the global-routing stage then cut
+# one of their nets for slew: the core tree grew a level there. The nets from each clock port
+# through buffers, inverters and clock gates are set dont-touch around each repair and cleared after
+# it, since ODB refuses to connect a pin to a dont-touch net, which the cut rounds and raises do.
+proc clock_tree_nets {} {
+    global clock_ports
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port $clock_ports {
+        set queue [list [[$block findBTerm $port] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [is_clock_sink $iterm]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set next [[$inst findITerm GCLK] getNet]
+                } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                    set next [[$inst findITerm Y] getNet]
+                } else {
+                    continue
+                }
+                if {$next ne "NULL"} { lappend queue $next }
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_nets_dont_touch {flag} {
+    set nets [clock_tree_nets]
+    foreach net $nets { $net setDoNotTouch $flag }
+    puts [format "clock: %d clock nets %s" [llength $nets] [expr {$flag ? "kept out of repair" : "released"}]]
+}
+
+# ============================================================================
 # Repeaters on long root nets
 # ============================================================================
 

@@ -110,6 +110,8 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 
+# The clock nets stay out of every repair here (clock_nets_dont_touch, flow/scripts/clock.tcl).
+clock_nets_dont_touch 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Hold first, at both corners: setup repair ahead of it found no miss in run R10, and the misses
@@ -133,6 +135,8 @@ if {$cts_setup_passes > 0} {
     repair_timing -setup -setup_margin $setup_margin_ps \
         -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
 }
+
+clock_nets_dont_touch 0
 
 detailed_placement
 optimize_mirroring

@@ -55,12 +55,15 @@ if {[info exists ::env(FLOW_GLOBAL_ROUTE_REPAIR)] && $::env(FLOW_GLOBAL_ROUTE_RE
 # R23 the repair ended at +1.2 ps, the stage at -74.5 ps once the delay cells were in, and the
 # extracted block at -46.2 ps.
 set grt_setup_margin_ps 30
+# The clock nets stay out of the repairs (clock_nets_dont_touch, flow/scripts/clock.tcl).
 if {$global_route_repair} {
+    clock_nets_dont_touch 1
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     if {$cts_setup_passes > 0} {
         repair_timing -setup -setup_margin $grt_setup_margin_ps \
             -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
     }
+    clock_nets_dont_touch 0
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -verbose \
@@ -160,8 +163,10 @@ global_route -end_incremental -verbose \
 # buffers, so that the delay cells stay.
 if {$global_route_repair && $cts_setup_passes > 0} {
     estimate_parasitics -global_routing
+    clock_nets_dont_touch 1
     repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_buffer_removal \
         -max_passes $cts_setup_passes -repair_tns $cts_repair_tns
+    clock_nets_dont_touch 0
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -verbose \
