@@ -27,7 +27,7 @@ step and the release run on its build; its figures are those of the ECO stage's 
 (no ECO was needed), hold at FF. R30 to R32 resumed R27's build at the ECO stage with the flows of ``c651911``,
 ``f45ec7c`` and ``0ae6f50``; R30 and R31 kept R27's routed block after the router collapsed, and R32 changed only
 cells' threshold flavour, so their figures are R27's (the ECO stage's read), and R32's slew count is that of
-``signoff run --only parasitics,electrical,slack`` on its final database. R33 is a build of the RTL of ``3477a6a`` with the flow of ``0ae6f50`` from an empty build folder on the working tree (its record says how); its setup figure is the ECO stage's read of the extracted routed block, and its hold that of its sign-off run at FF. R34 is a build of the same RTL with the flow of ``3a3c689`` from an empty build folder on the working tree, its setup and hold figures those of ``signoff run --only parasitics,slack,clocks`` on its final database, hold at FF. R35 and R36 resumed R34's build at the ECO stage with the flows of ``f61b651`` and ``dc0f7c5``; their figures are those of their whole sign-off runs, hold at FF, and their DRC count is detailed routing's, whose wires they keep. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
+``signoff run --only parasitics,electrical,slack`` on its final database. R33 is a build of the RTL of ``3477a6a`` with the flow of ``0ae6f50`` from an empty build folder on the working tree (its record says how); its setup figure is the ECO stage's read of the extracted routed block, and its hold that of its sign-off run at FF. R34 is a build of the same RTL with the flow of ``3a3c689`` from an empty build folder on the working tree, its setup and hold figures those of ``signoff run --only parasitics,slack,clocks`` on its final database, hold at FF. R35 and R36 resumed R34's build at the ECO stage with the flows of ``f61b651`` and ``dc0f7c5``; their figures are those of their whole sign-off runs, hold at FF, and their DRC count is detailed routing's, whose wires they keep. R37 is a build of the same RTL from an empty layout folder with the flows of ``6ac3c3d`` and ``b2a61dc``; its global-routing stage stopped twice (its record says how), so its figures are those of its clock-tree stage's report, hold the worse of SS and FF. R26 is a clean clone of ``93360c1``, one ``make signoff`` stopped in the
 ECO stage's collapsed reroute and started again at the same commit with ``FLOW_FILL_SOURCE=detail_route`` (its
 record says how), its figures those of the ECO stage's read of the extracted routed block before the ECO, hold at
 FF. R15 took R14's global-routing database on
@@ -73,6 +73,7 @@ R33   sign-off run, extracted      +46.2      0              −33.9      0     
 R34   sign-off timing, extracted   +34.5      0              −4.5       0          4      53.8%   22,161
 R35   sign-off run, extracted      +34.5      0              +2.6       0          4      53.8%   22,161
 R36   sign-off run, extracted      +34.5      0              +2.6       0          4      53.8%   22,161
+R37   clock trees (GR stopped)     −44.0      −118.5         −13.5      n/a        n/a    52.9%   21,857
 ===== ============================ ========== ============== ========== ========== ====== ======= ================
 
 WNS and TNS are those of ``core_clk``. The fabric clock had +97 ps in R02, −1,060 ps in R03, whose quick placement
@@ -113,4 +114,5 @@ Record     Run                                    Decided
 ``r34``    hold and port-skew mends, same RTL     clocks pass; hold −4.5 ps at FF on 1; drc fails on GDS
 ``r35``    ECO read order and RVT twins on R34    hold and clocks met; the ECO stage dropped the router's patches
 ``r36``    ECO keeps the router's patches         hold, clocks met; routing and drc only routing's 4; OPEN
+``r37``    repeaters on long root nets            fabric root repeated; repairs grew the core tree; GR stopped
 ========== ====================================== ==============================================================

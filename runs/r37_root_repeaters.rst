@@ -1,0 +1,141 @@
+===========================================================
+R37: layout of the changed RTL with repeaters on root nets
+===========================================================
+
+Run R37 lays out the RTL of ``3477a6a`` again from an empty layout folder (the synthesized netlist of the bench
+commit ``c9e476f`` was kept), with the flow of ``b2a61dc``. It stopped twice in the global-routing stage, so it has no
+routed block; what it decided is below. Its flow: the clock-tree stage and each cut round of the
+global-routing stage put the far loads of any root net longer than 130 um behind a repeater
+(``buffer_long_root_nets`` in ``flow/scripts/clock.tcl``, ``6ac3c3d``), and the raise of early branches no longer
+reuses a delay-buffer name (``b2a61dc``). It is ``make views FLOW_THREADS=12 FLOW_ROUTE_THREADS=12`` on the working
+tree: floorplan, placement and scan stitching at ``47c1928`` (their scripts are unchanged since), the clock-tree
+stage and the stages after it at ``b2a61dc``.
+
+Its aim: run R36's layout had, at TT and FF, the input of the fabric clock's slew-cut buffer at 164 ps (a 152 um root
+net from a ``BUFx24`` at the west edge), and its core clock at SS read 484.9 ps of insertion against release run
+R27's 484.6 ps.
+
+Reach of a root net
+===================
+
+A probe on this run's quick global placement (``make place-global``, then the clock-tree stage's builder, root
+buffer moves, leaf cuts and SRAM clock buffers on it, placement parasitics at SS and FF; a script outside the tree)
+read the root nets with a reach of 100 um: the core clock's root net reached 110.4 um and the fabric clock's
+root delay net 117.9 um, so each took a repeater, and the latest sinks moved from 513.5 to 537.9 ps (core) and from
+263.0 to 275.8 ps (fabric). A repeater on a root net of that length costs more delay than its wire saves, and the
+core tree would grow deeper, so the reach is 130 um: by R34's net, whose wire alone set its slew, 130 um of root wire
+gives about 120 ps, the slew at which the global-routing stage cuts a clock net.
+
+Stages
+======
+
+.. code-block:: text
+
+   floorplan    run time  222.64 s   utilization 47.15%            core +126.8 ps
+   place        run time 3721.67 s   utilization 48.13%, 145,059   core  +81.8 ps, hold +14.2 ps
+   stitch       run time   52.34 s   utilization 48.04%, 143,983   core  +73.0 ps
+   cts          run time 1090.79 s   utilization 52.89%, 159,746   core  -44.0 ps on 4, hold -13.5 ps on 37
+   cts again    run time 1133.80 s   the same figures, at b2a61dc (below)
+
+Clock-tree stage
+================
+
+.. code-block:: text
+
+   clock: clkbuf_0_core_clk moved 93.1 um to the core_clk pin
+   clock: clkbuf_0_fabric_clk moved 127.2 um to the fabric_clk pin
+   clock: clknet_0_core_clk from clkbuf_0_core_clk reaches 111.9 um, 0 of 2 loads beyond 130.0 um
+   clock: delaynet_0_fabric_clk from delaybuf_0_fabric_clk reaches 120.2 um, 0 of 1 loads beyond 130.0 um
+   clock: clknet_0_fabric_clk from clkbuf_0_fabric_clk reaches 89.1 um, 0 of 2 loads beyond 130.0 um
+   clock: 0 repeaters added on root nets longer than 130 um
+   clock: core_clk round 0, sinks 317.4 to 386.3 ps (mean of SS late and FF early), 2 inputs under 326.3 ps take buffers of 30.0 ps
+   clock: fabric_clk round 0, sinks 165.0 to 202.9 ps (mean of SS late and FF early), 0 inputs under 142.9 ps take buffers of 30.0 ps
+
+No root net passes 130 um here, so the trees get no repeater in this stage (R34: core sinks 318.2 to 378.8 ps on
+the same measure). The stage's clock report gives ``core_clk`` 205.4 to 509.1 ps and ``fabric_clk`` 118.8 to
+254.6 ps (earliest sink at FF, latest at SS, placement parasitics). The latest core sink, an ingest entry flop, sits
+behind five of the tree builder's delay buffers (about 150 ps) and the entry's gate.
+
+Global routing
+==============
+
+The first start of the stage (at ``6ac3c3d``) stopped after 79 minutes, in the raise of early branches after the
+cut rounds: the raise named its first ``core_clk`` buffer ``delaybal_core_clk_0``, a name the clock-tree stage had
+used, so ``dbInst_create`` returned NULL (``invalid command name "NULL"``). R34 had not met this, since its
+global-routing raise added a buffer on the fabric clock alone. ``b2a61dc`` skips names in use; the clock-tree stage
+ran again (its script had changed) and the stage from the start. Before it stopped, the first start read:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 173 slew violations.
+   [INFO RSZ-0038] Inserted 196 buffers in 106 nets.
+   clock: delaynet_0_fabric_clk at 120.4 ps of slew, not cut (driven by a port or a gate, or one load)
+   clock: clknet_1_0_0_fabric_clk_regs at 139.4 ps of slew cut in two (8 loads)
+   clock: clknet_1_1_0_fabric_clk at 121.5 ps of slew cut in two (4 loads)
+   clock: net48100 at 124.8 ps of slew cut in two (2 loads)
+   clock: clknet_0_fabric_clk from clkbuf_0_fabric_clk reaches 152.5 um, 1 of 4 loads beyond 130.0 um
+   clock: clkbuf_0_fabric_clk_reach repeats 1 loads of clknet_0_fabric_clk at (79.2, 108.8) um
+   clock: clknet_0_fabric_clk from clkbuf_0_fabric_clk reaches 76.2 um, 0 of 4 loads beyond 130.0 um
+   clock: slow clock nets cut in 2 rounds
+   clock: core_clk round 0, sinks 315.6 to 432.0 ps (mean of SS late and FF early), 3 inputs under 352.0 ps take buffers of 30.0 ps
+
+The cut of ``clknet_1_1_0_fabric_clk`` put its copy at the centre of its half, 152.5 um from the west pin, R34's case
+again; the root net took a repeater halfway, and both its parts reach 76.2 um.
+
+The second start (at ``b2a61dc``) repeated the first start's figures line for line and went past the raise:
+
+.. code-block:: text
+
+   clock: core_clk round 0, sinks 315.6 to 432.0 ps (mean of SS late and FF early), 3 inputs under 352.0 ps take buffers of 30.0 ps
+   clock: core_clk round 1, sinks 331.0 to 424.2 ps (mean of SS late and FF early), 1 inputs under 344.2 ps take buffers of 30.8 ps
+   clock: core_clk, 4 delay buffers added to raise early branches
+   clock: fabric_clk round 0, sinks 135.9 to 236.0 ps (mean of SS late and FF early), 3 inputs under 156.0 ps take buffers of 30.0 ps
+   clock: fabric_clk, 4 delay buffers added to raise early branches
+   core_clk    247.10 to 540.54 ps  (earliest sink at FF, latest at SS, global-routing parasitics; R34: 234.8 to 505.1)
+   fabric_clk  109.13 to 294.24 ps  (R34: 102.7 to 282.0)
+   Error: global_route.tcl, 150 can't read "gr": no such variable
+   run time 5234.04 s
+
+It stopped at the hold cells (``insert_hold_cells``, ``flow/scripts/hold.tcl``), before the first line that
+procedure prints. No variable ``gr`` appears in the flow's scripts, so the message comes from a command of the
+tool's own; the stage names no stack. The same calls on this run's tree database after one global route (a probe of
+``global_route -start_incremental``, ``estimate_parasitics -global_routing``, the hold misses and two rounds of
+``insert_hold_cells``, 6,773 delay cells) ran without error, so the stop needs a state that the stage reaches after
+its repairs, cuts and raises. The cause is not yet known; a rerun of the stage at ``b2a61dc`` that prints the stack
+was started.
+
+Core clock tree
+===============
+
+The latest core sink on the global routes, 540.5 ps at SS, is 35.4 ps later than R34's at the same stage. The
+clock-tree stage's repairs had put three RVT buffers on the core clock's level-1 net ``clknet_1_1_0_core_clk``, each
+in front of one load (a probe of the stage's database):
+
+.. code-block:: text
+
+   rebuffer48099 BUFx2_ASAP7_75t_R  (124.6, 107.3) to clkload0
+   rebuffer48100 BUFx6f_ASAP7_75t_R (125.0, 108.7) to delaybuf_58_core_clk, head of the branch to the latest core sink
+   rebuffer48101 BUFx3_ASAP7_75t_R  (183.3, 109.2) to clkbuf_leaf_18_core_clk
+
+The tree builder's report before the repairs has ``clkbuf_1_1_0_core_clk`` driving ``delaybuf_58_core_clk``
+directly. On the global routes the net behind ``rebuffer48100`` read 124.8 ps of slew and was cut in two. So the
+core tree grew a level on its latest branch through the repairs, not through the repeaters, which the core tree
+did not take. ``d8688e7`` sets the clock nets dont-touch around every repair of the clock-tree and
+global-routing stages (``clock_nets_dont_touch``, ``flow/scripts/clock.tcl``) and releases them after, since ODB
+refuses to connect a pin to a dont-touch net, which the cuts and raises do.
+
+Next: run R38
+=============
+
+Run R38 took R37's stitched database (the build folder's floorplan, placement and stitch stages, copied, whose
+stamps match) into a clone of ``d8688e7`` and runs ``make views FLOW_THREADS=12 FLOW_ROUTE_THREADS=12`` from the
+clock-tree stage. Its clock-tree stage, with the clock nets out of repair:
+
+.. code-block:: text
+
+   clock: 3090 clock nets kept out of repair
+   cts          run time 1175.42 s   utilization 52.89%, 159,744   core  -26.0 ps on 4, hold +5.1 ps
+   core_clk     230.53 to 491.06 ps  (R37: 205.41 to 509.05)
+   fabric_clk   118.75 to 254.61 ps  (R37: the same)
+
+Its global-routing stage runs the same hold-cell code as R37's, so it may stop there too.

@@ -43,6 +43,19 @@ insertion at SS, 484.9 ps against 484.6 ps (skew 134.4 ps against 158.2 ps), and
 of the fabric clock's slew-cut buffer reads 164 ps on a 152 um net from the west edge (R27: none; at SS R36 has 30
 pins over against R27's 35). Each is a listed miss (`clock_tree`, `rizhao_htx:electrical` in `signoff/pending`).
 
+The flow's clock stages have changed since R36, so R36's layout is not that of the current flow: the clock-tree
+stage and each cut round of the global-routing stage put the far loads of any root net longer than 130 um behind a
+repeater halfway to them (`6ac3c3d`; R36's slew miss at TT and FF was such a net, 152 um from the west edge), the
+raise of early branches skips delay-buffer names in use (`b2a61dc`), and the clock nets are dont-touch during the
+resizer's repairs of both stages (`d8688e7`), whose setup repair had put three RVT buffers on the core clock's
+level-1 net in run R37. R37 (runs/r37_root_repeaters.rst) built the current RTL from an empty layout folder with
+the first two; its global-routing stage took the fabric root net's repeater (152.5 um split into two of 76.2 um) and
+then stopped at the hold cells on a tool error (`can't read "gr"`) whose cause is not yet found, so it has no routed
+block. Run R38 goes on from R37's stitched database with the flow of `d8688e7` (after its clock-tree stage: latest
+core sink 491.1 ps at SS on placement parasitics, against R37's 509.1 ps); its global-routing stage was running at
+the commit that added this paragraph, and it runs the hold-cell code on which R37 stopped. Until a layout of the
+current flow is signed off, the layout figures here are R36's.
+
 The bench has changed once since R36, at `c9e476f`, with no change to the RTL or the flow: the reload run now sends
 the `visits` set after the reload set, one packet at a time, and bounds the cost of a MagRef pass by the latencies
 of pairs of sparse blocks cut after the SigProp and after the MagRef pass of one plane (tb/README.rst, section Timed
@@ -99,7 +112,7 @@ figures below come from R36's sign-off run (RTL of `3477a6a`), except where a ro
 | SLVT cells | none | none in R36's final database (RVT 13,569.6 um², LVT 32,300.5 um²) or its GDS | `make check-vt-mix`, `make check-slvt-gds`, run R36 | met |
 | Four-state reset | no unknown control output after reset | none in 767 sampled edges, with the two configuration packets and four code-block packets of the directed set sent and their 4 records out, on R36's synthesized netlist (RTL of `3477a6a`, synthesis of run R34); the check fails when no record comes out | `make check-four-state`, run R36 | met |
 | Pins, keep-outs, macro orientation | as planned | pass | `check_floorplan.tcl` on the CI placement | met |
-| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 917 s from a clean clone of `f3238e8` with an empty `HOME`, package installation included | `.ci/run` | met |
+| CI test command | passes, in about 20 minutes | 9 of 9 steps passed in 952 s from a clean clone of `6ac3c3d` with an empty `HOME`, package installation included (the later commits change the clock stages of the flow and documents, which CI does not run) | `.ci/run` | met |
 | Constraints | no unconstrained endpoint, no unmatched name | sdc 21 of 21, constrained 19 of 19 | `signoff run --early` | met |
 
 The misses are listed in `signoff/pending`. The block is one flat level, so no separate flat-timing script is needed.
@@ -124,9 +137,13 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   descriptions allow 5 nm. With the router's minimum-area patches in place no M2 pad is that small (R36: no such
   marker); without them (R35) the deck flagged every bare VIA12 on VIA23 stack.
 - R36 is not a build from an empty folder: its stages up to detailed routing are run R34's (flow of `3a3c689`), and
-  the stages from the ECO stage on are the flow of `dc0f7c5`. The flow of this commit has not been run from an
-  empty build folder (about 6 hours to the views on this machine, then about 1 h 40 min of sign-off), so equal
-  figures from such a build are not shown.
+  the stages from the ECO stage on are the flow of `dc0f7c5`. The flow of this commit has not been run to the
+  views (about 6 hours on this machine from an empty build folder, then about 1 h 40 min of sign-off); R37 and R38
+  (its floorplan, placement and stitch) are the builds of it so far, so equal figures from such a build are not
+  shown.
+- The global-routing stage of R37 stopped at its hold cells on a tool error (`can't read "gr": no such variable`)
+  after 87 minutes; the same calls on a tree database with one global route ran clean, and the stage prints no
+  stack, so the cause is open.
 - Every router session of the ECO stage on a routed block with changed cells has collapsed early in its first pass
   (runs R24, R26, R28, R30, R31, R33, R34: up to 2.2 million violations at 30%), and the stage stops such a run and
   keeps the block with its twins (a 2.5-hour limit and a divergence stop in `flow/scripts/eco_run.sh`). Until R36
@@ -134,8 +151,12 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   router met the whole die's patches missing; whether that caused the collapses has not been tested.
 - The cut of slow clock nets moves the slow net up the tree: each copy hangs on the driver's input net, so in run
   R27 the third round ended at the root (`clknet_0_core_clk` at 243.5 ps), which is now cut with both buffers beside
-  the pin. A trunk net with two to five loads is slow because of its wire and needs a repeater or a planned trunk in
-  the clock-tree stage.
+  the pin. A root net longer than 130 um now takes a repeater halfway to its far loads in the clock-tree stage and
+  after each cut round (run R37: the fabric root net at 152.5 um); a net below the root with long wires still gets
+  only the cut, and no layout with the repeaters has been extracted or signed off yet.
+- A root net within the 130 um reach keeps its wire: R37's fabric root delay net (`delaynet_0_fabric_clk`, 117.7 um,
+  one load) read 120.1 ps of slew at SS on the global routes, at the cut threshold; the cut leaves a net with one
+  load, so only its extracted figure will show whether it holds 150 ps at every corner.
 - Sign-off finds 30 signal pins over 0.15 ns of slew at SS on R36 (release run R27: 35; worst 232.1 ps on a
   lane 1 gate input driven by an LVT O2A1O1Ixp5), and at TT and FF the input of the fabric clock's slew-cut buffer
   at 164 ps, on a clock net that runs 152 um from a `BUFx24` at the west edge (R27: none). The worst signal nets are
