@@ -124,8 +124,8 @@ did not take. ``d8688e7`` sets the clock nets dont-touch around every repair of 
 global-routing stages (``clock_nets_dont_touch``, ``flow/scripts/clock.tcl``) and releases them after, since ODB
 refuses to connect a pin to a dont-touch net, which the cuts and raises do.
 
-Next: run R38
-=============
+Run R38
+=======
 
 Run R38 took R37's stitched database (the build folder's floorplan, placement and stitch stages, copied, whose
 stamps match) into a clone of ``d8688e7`` and runs ``make views FLOW_THREADS=12 FLOW_ROUTE_THREADS=12`` from the
@@ -138,4 +138,53 @@ clock-tree stage. Its clock-tree stage, with the clock nets out of repair:
    core_clk     230.53 to 491.06 ps  (R37: 205.41 to 509.05)
    fabric_clk   118.75 to 254.61 ps  (R37: the same)
 
-Its global-routing stage runs the same hold-cell code as R37's, so it may stop there too.
+Its global-routing stage ran the same hold-cell code as R37's and did not stop; the cause of R37's stop stays
+unknown (a rerun of R37's stage at ``b2a61dc`` with the stack printed was still in its repairs when this was
+written). R38's global-routing stage, run time 5242.49 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 167 slew violations.
+   [INFO RSZ-0038] Inserted 195 buffers in 102 nets.
+   clock: delaynet_56_core_clk at 143.8 ps of slew cut in two (5 loads)
+   clock: delaynet_58_core_clk at 162.0 ps of slew cut in two (3 loads)
+   clock: clknet_3_7_0_core_clk_regs at 147.6 ps of slew cut in two (11 loads)
+   clock: clknet_3_2_0_core_clk_regs at 121.9 ps of slew cut in two (8 loads)
+   clock: clknet_1_0_0_fabric_clk at 153.2 ps of slew cut in two (6 loads)
+   clock: clknet_1_1_0_fabric_clk at 127.2 ps of slew cut in two (4 loads)
+   clock: clknet_0_fabric_clk from clkbuf_0_fabric_clk reaches 152.5 um, 1 of 4 loads beyond 130.0 um
+   clock: clkbuf_0_fabric_clk_reach repeats 1 loads of clknet_0_fabric_clk at (79.2, 108.8) um
+   clock: delaynet_0_fabric_clk at 125.0 ps of slew, not cut (driven by a port or a gate, or one load)
+   clock: slow clock nets cut in 1 rounds
+   clock: core_clk round 0, sinks 335.9 to 412.6 ps (mean of SS late and FF early), 0 inputs under 332.6 ps take buffers of 30.0 ps
+   clock: fabric_clk, 3 delay buffers added to raise early branches
+   hold: 7324 delay cells added; 56 endpoints still under 15 ps, 0 of them left for lack of setup slack
+   stage global_route: utilization 53.95%, 167,282 cells, no overflow (30.71% of the M2 to M7 resources)
+   setup core_clk +30.0 ps, fabric_clk +215.5 ps; hold core_clk -0.2 ps on 1, fabric_clk +15.0 ps
+   core_clk    236.92 to 526.95 ps  (earliest sink at FF, latest at SS, global-routing parasitics; R34: 234.8 to 505.1)
+   fabric_clk  110.46 to 291.48 ps  (R34: 102.7 to 282.0)
+
+The fabric root net took its repeater as in R37. The latest core sink is 21.9 ps later than R34's at this stage,
+so the core clock's insertion at SS is not likely to come under R27's 484.6 ps once extracted (R34: 505.1 ps here,
+484.9 ps extracted). Its path, read on R38's global-routing database with placement parasitics at SS (a probe):
+
+.. code-block:: text
+
+   core_clk latest sink u_ingest.entry_mb\[256\]$_DFF_P_/CLK at 515.2 ps
+     clkbuf_0_core_clk              BUFx24   ( 129.8,    2.3)  cell 36.4 ps  wire 24.5 ps  at  53.6 ps
+     clkbuf_1_1_0_core_clk          BUFx16f  ( 124.4,  107.1)  cell 46.6 ps  wire 24.5 ps  at 124.8 ps
+     delaybuf_58_core_clk_slew      BUFx24   ( 164.4,   73.0)  cell 49.0 ps  wire 12.0 ps  at 198.3 ps
+     delaybuf_52_core_clk to _55    BUFx24   ( 131.1,  107.6) to (150.2, 109.8), four stages to 327.3 ps
+     delaybuf_56_core_clk_slew      BUFx24   ( 144.9,  117.0)  cell 34.8 ps  wire 16.4 ps  at 366.8 ps
+     clkbuf_leaf_15_core_clk        BUFx16f  (  72.4,  117.0)  cell 40.0 ps  wire  4.5 ps  at 423.2 ps
+     u_ingest.g_entry[51] gate, then two BUFx24 of the entry's tree, to 514.1 ps
+
+The tree builder's delay chain in front of the ingest entry gates' leaf runs east from the level-1 buffer
+(x = 124 to 157 um) while its load, ``clkbuf_leaf_15_core_clk``, stands at x = 72 um, so the chain's last net is
+long (143.8 ps of slew on the global routes) and the cut rounds cut two of its nets; each copy went to the centre of
+its half, ``delaybuf_58_core_clk_slew`` 34 um south and 40 um east of the level-1 buffer, so the path now runs out
+and back. In the clock-tree stage's path report of R38 (and of R37), before the cuts, the same sink was at 494.4 ps on placement
+parasitics. A delay chain placed beside its load, and a cut that keeps a chain's copy on the chain's line, are the
+mends that this path points to; neither is in the flow.
+
+Detailed routing of R38 started at 07:53 and had not ended when this was written.

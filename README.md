@@ -52,9 +52,13 @@ level-1 net in run R37. R37 (runs/r37_root_repeaters.rst) built the current RTL 
 the first two; its global-routing stage took the fabric root net's repeater (152.5 um split into two of 76.2 um) and
 then stopped at the hold cells on a tool error (`can't read "gr"`) whose cause is not yet found, so it has no routed
 block. Run R38 goes on from R37's stitched database with the flow of `d8688e7` (after its clock-tree stage: latest
-core sink 491.1 ps at SS on placement parasitics, against R37's 509.1 ps); its global-routing stage was running at
-the commit that added this paragraph, and it runs the hold-cell code on which R37 stopped. Until a layout of the
-current flow is signed off, the layout figures here are R36's.
+core sink 491.1 ps at SS on placement parasitics, against R37's 509.1 ps). Its global-routing stage passed the
+hold cells (no overflow, setup +30.0 ps, hold −0.2 ps on one endpoint) with the fabric root net's repeater, but its
+latest core sink there is 527.0 ps at SS against R34's 505.1 ps, so the core clock's insertion is not expected to
+come under release run R27's 484.6 ps: the tree builder's delay chain ahead of the ingest entry gates runs away from
+its load, and the cut rounds moved two of its buffers further out (runs/r37_root_repeaters.rst). R38's detailed
+routing was running at the commit that added this sentence. Until a layout of the current flow is signed off, the
+layout figures here are R36's.
 
 The bench has changed once since R36, at `c9e476f`, with no change to the RTL or the flow: the reload run now sends
 the `visits` set after the reload set, one packet at a time, and bounds the cost of a MagRef pass by the latencies
