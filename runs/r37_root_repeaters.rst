@@ -187,4 +187,15 @@ and back. In the clock-tree stage's path report of R38 (and of R37), before the 
 parasitics. A delay chain placed beside its load, and a cut that keeps a chain's copy on the chain's line, are the
 mends that this path points to; neither is in the flow.
 
+A probe on R38's tree database (before the cuts; a script outside the tree, placement parasitics, SS and FF) placed
+each of the builder's delay chains, 27 chains of 59 buffers, evenly on the line from its driver to the mean place
+of its loads, and legalized. The ingest entry branch then left the top, and the latest core sink became an SRAM
+clock pin (``g_lane[1]`` byte buffer) at 491.6 ps, behind eight of the builder's delay buffers on the ungated
+register tree (491.1 ps for the entry branch before). So on placement parasitics the chains' places are not what
+sets the core clock's insertion: the builder's balance of the ungated tree against the gated branches is, as in the
+clock-tree attempts (runs/r22_clock_tree_attempts.rst). What the places change is the growth at global routing:
+in R38 the entry branch went from 491.1 ps on the tree database to 515.2 ps on the global-routing database, both on
+placement parasitics, 35.6 ps of it at the chain's head (the output of ``delaybuf_58_core_clk`` at 162.7 ps, of
+its cut copy ``delaybuf_58_core_clk_slew`` at 198.3 ps).
+
 Detailed routing of R38 started at 07:53 and had not ended when this was written.
