@@ -3,8 +3,9 @@ R37: layout of the changed RTL with repeaters on root nets
 ===========================================================
 
 Run R37 lays out the RTL of ``3477a6a`` again from an empty layout folder (the synthesized netlist of the bench
-commit ``c9e476f`` was kept), with the flow of ``b2a61dc``. It stopped twice in the global-routing stage, so it has no
-routed block; what it decided is below. Its flow: the clock-tree stage and each cut round of the
+commit ``c9e476f`` was kept), with the flow of ``b2a61dc``. It stopped twice in the global-routing stage (once on a flow
+fault, once on a change to the working tree while the stage ran), so it has no routed block; what it decided is
+below. Its flow: the clock-tree stage and each cut round of the
 global-routing stage put the far loads of any root net longer than 130 um behind a repeater
 (``buffer_long_root_nets`` in ``flow/scripts/clock.tcl``, ``6ac3c3d``), and the raise of early branches no longer
 reuses a delay-buffer name (``b2a61dc``). It is ``make views FLOW_THREADS=12 FLOW_ROUTE_THREADS=12`` on the working
@@ -96,13 +97,21 @@ The second start (at ``b2a61dc``) repeated the first start's figures line for li
    Error: global_route.tcl, 150 can't read "gr": no such variable
    run time 5234.04 s
 
-It stopped at the hold cells (``insert_hold_cells``, ``flow/scripts/hold.tcl``), before the first line that
-procedure prints. No variable ``gr`` appears in the flow's scripts, so the message comes from a command of the
-tool's own; the stage names no stack. The same calls on this run's tree database after one global route (a probe of
-``global_route -start_incremental``, ``estimate_parasitics -global_routing``, the hold misses and two rounds of
-``insert_hold_cells``, 6,773 delay cells) ran without error, so the stop needs a state that the stage reaches after
-its repairs, cuts and raises. The cause is not yet known; a rerun of the stage at ``b2a61dc`` that prints the stack
-was started.
+It stopped after the raise, on the next command of its script. The cause was the working tree, not the tool: the
+stage's script, ``flow/scripts/global_route.tcl``, was changed in the working tree at 06:04 (the clock nets'
+dont-touch of ``d8688e7``, below), and the stage, which was still reading the script as it ran, stopped at 06:05 on
+a fragment of the changed file. No variable ``gr`` appears in the flow's scripts or in any of the tool's procedures.
+A rerun of the same stage at ``b2a61dc`` in a clone of its own, on a copy of R37's tree database at the same twelve
+threads (with the script sourced under a catch that prints the stack), repeated R37's lines through the raise and
+went on through the hold cells without error:
+
+.. code-block:: text
+
+   clock: core_clk round 1, sinks 331.0 to 424.2 ps (mean of SS late and FF early), 1 inputs under 344.2 ps take buffers of 30.8 ps
+   clock: core_clk, 4 delay buffers added to raise early branches
+   hold: 7067 delay cells added; 0 endpoints still under 15 ps, 0 of them left for lack of setup slack
+
+Runs since then start from a clone of their commit (R38 below), so that the working tree can change while they run.
 
 Core clock tree
 ===============
@@ -138,9 +147,7 @@ clock-tree stage. Its clock-tree stage, with the clock nets out of repair:
    core_clk     230.53 to 491.06 ps  (R37: 205.41 to 509.05)
    fabric_clk   118.75 to 254.61 ps  (R37: the same)
 
-Its global-routing stage ran the same hold-cell code as R37's and did not stop; the cause of R37's stop stays
-unknown (a rerun of R37's stage at ``b2a61dc`` with the stack printed was still in its repairs when this was
-written). R38's global-routing stage, run time 5242.49 s:
+Its global-routing stage ran on without a stop (run time 5242.49 s):
 
 .. code-block:: text
 

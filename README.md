@@ -50,13 +50,15 @@ raise of early branches skips delay-buffer names in use (`b2a61dc`), and the clo
 resizer's repairs of both stages (`d8688e7`), whose setup repair had put three RVT buffers on the core clock's
 level-1 net in run R37. R37 (runs/r37_root_repeaters.rst) built the current RTL from an empty layout folder with
 the first two; its global-routing stage took the fabric root net's repeater (152.5 um split into two of 76.2 um) and
-then stopped at the hold cells on a tool error (`can't read "gr"`) whose cause is not yet found, so it has no routed
-block. Run R38 goes on from R37's stitched database with the flow of `d8688e7` (after its clock-tree stage: latest
-core sink 491.1 ps at SS on placement parasitics, against R37's 509.1 ps). Its global-routing stage passed the
-hold cells (no overflow, setup +30.0 ps, hold −0.2 ps on one endpoint) with the fabric root net's repeater, but its
+then stopped, since its script was changed in the working tree while it ran (a rerun of that stage in a clone of its
+own went through), so it has no routed block. Run R38 goes on from R37's stitched database with the flow of `d8688e7`, in a clone of
+that commit (after its clock-tree stage: latest core sink 491.1 ps at SS on placement parasitics, against R37's 509.1 ps). Its global-routing stage ended
+(no overflow, setup +30.0 ps, hold −0.2 ps on one endpoint) with the fabric root net's repeater, but its
 latest core sink there is 527.0 ps at SS against R34's 505.1 ps, so the core clock's insertion is not expected to
 come under release run R27's 484.6 ps: the tree builder's delay chain ahead of the ingest entry gates runs away from
-its load, and the cut rounds moved two of its buffers further out (runs/r37_root_repeaters.rst). R38's detailed
+its load, and the cut rounds moved two of its buffers further out (runs/r37_root_repeaters.rst); with the
+chains placed on their lines (a probe), an SRAM clock pin behind the ungated tree's delay buffers is the latest
+core sink at 491.6 ps on placement parasitics, so the builder's balance sets the insertion. R38's detailed
 routing was running at the commit that added this sentence. Until a layout of the current flow is signed off, the
 layout figures here are R36's.
 
@@ -145,9 +147,9 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
   views (about 6 hours on this machine from an empty build folder, then about 1 h 40 min of sign-off); R37 and R38
   (its floorplan, placement and stitch) are the builds of it so far, so equal figures from such a build are not
   shown.
-- The global-routing stage of R37 stopped at its hold cells on a tool error (`can't read "gr": no such variable`)
-  after 87 minutes; the same calls on a tree database with one global route ran clean, and the stage prints no
-  stack, so the cause is open.
+- A stage reads its script as it runs: R37's global-routing stage stopped on a fragment of its script when the
+  script was changed in the working tree 87 minutes in. Runs are therefore started from a clone of their commit;
+  the flow does not guard against it.
 - Every router session of the ECO stage on a routed block with changed cells has collapsed early in its first pass
   (runs R24, R26, R28, R30, R31, R33, R34: up to 2.2 million violations at 30%), and the stage stops such a run and
   keeps the block with its twins (a 2.5-hour limit and a divergence stop in `flow/scripts/eco_run.sh`). Until R36
