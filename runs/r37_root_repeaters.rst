@@ -103,7 +103,7 @@ dont-touch of ``d8688e7``, below), and the stage, which was still reading the sc
 a fragment of the changed file. No variable ``gr`` appears in the flow's scripts or in any of the tool's procedures.
 A rerun of the same stage at ``b2a61dc`` in a clone of its own, on a copy of R37's tree database at the same twelve
 threads (with the script sourced under a catch that prints the stack), repeated R37's lines through the raise and
-went on through the hold cells without error:
+went on through the hold cells without error, and was stopped after them:
 
 .. code-block:: text
 
