@@ -205,4 +205,25 @@ in R38 the entry branch went from 491.1 ps on the tree database to 515.2 ps on t
 placement parasitics, 35.6 ps of it at the chain's head (the output of ``delaybuf_58_core_clk`` at 162.7 ps, of
 its cut copy ``delaybuf_58_core_clk_slew`` at 198.3 ps).
 
+A second probe on the same tree database counted, for each core sink, the tree builder's and the raise's delay
+buffers on its path (late arrival at SS, placement parasitics):
+
+.. code-block:: text
+
+   delay buffers  0:   1280 sinks, arrival 424.2 to 438.1 ps
+   delay buffers  1:   6761 sinks, arrival 421.0 to 468.5 ps
+   delay buffers  2:   7405 sinks, arrival 425.4 to 471.3 ps
+   delay buffers  3:   4089 sinks, arrival 430.0 to 467.3 ps
+   delay buffers  4:   2235 sinks, arrival 443.3 to 460.8 ps
+   delay buffers  6:   1097 sinks, arrival 425.3 to 491.1 ps
+   delay buffers  7:    440 sinks, arrival 419.3 to 442.1 ps
+   delay buffers  8:   1715 sinks, arrival 446.1 to 490.8 ps
+
+The latest sink with no delay buffer on its path arrives at 438.1 ps; the latest sinks of all, near 491 ps, sit
+behind six or eight delay buffers shared with sinks that arrive 45 to 66 ps earlier, and the trim
+(``trim_delay_buffers``) keeps a delay buffer whenever removing it would bring a sink behind it within 10 ps of
+the clock's earliest sink.
+Delay taken off those chains and put on their early sub-branches instead would lower the core clock's insertion
+without making any sink earlier; the flow has no such step.
+
 Detailed routing of R38 started at 07:53 and had not ended when this was written.
