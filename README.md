@@ -178,6 +178,10 @@ The misses are listed in `signoff/pending`. The block is one flat level, so no s
 - CI's flow steps run at four threads beside the sign-off function checks at eight, on fifteen cores.
 - Most hold buffers sit on scan inputs even with the chains ordered by clock arrival (12,205 in run R16), since a
   single clock-to-output delay does not cover the hold time, the 10 ps hold uncertainty and the repair margin.
+- On run R38's tree database the latest core sinks (about 491 ps at SS on placement parasitics) sit behind six or
+  eight of the tree builder's delay buffers shared with sinks 45 to 66 ps earlier, 53 ps after the latest sink with
+  no delay buffer on its path (438.1 ps); the trim cannot take such shared delay off, and no step moves it onto the
+  early sub-branches (runs/r37_root_repeaters.rst).
 - The clock trees miss both targets after three attempts (runs R19, R20, R22). The nested gating of the encoder (108
   second-level gates under one gate) and of the lanes (24 each) sets the depth; a change to it in the RTL, with the
   tree reports as its reason, is the lever that remains.
