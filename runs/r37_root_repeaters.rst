@@ -224,6 +224,11 @@ behind six or eight delay buffers shared with sinks that arrive 45 to 66 ps earl
 (``trim_delay_buffers``) keeps a delay buffer whenever removing it would bring a sink behind it within 10 ps of
 the clock's earliest sink.
 Delay taken off those chains and put on their early sub-branches instead would lower the core clock's insertion
-without making any sink earlier; the flow has no such step.
+without making any sink earlier; the flow has no such step. The plain form of it does not work: a third probe
+on R38's stitched database built the trees as the clock-tree stage does, removed all 68 of the builder's delay
+buffers left after the trim and let the raise of early branches rebalance (152 ``BUFx4`` delay buffers in five
+rounds). The latest core sink went from 494.4 ps to 527.9 ps at SS and the fabric clock's from 255.0 ps to 288.1 ps
+(placement parasitics), since the delay buffers also repeat long wires: with them gone, their drivers drive those
+wires alone.
 
 Detailed routing of R38 started at 07:53 and had not ended when this was written.
